@@ -13,24 +13,29 @@
 # Height, in 3.78 um rows from the south: one row for pin access, three rows
 # for the scan port buffers and a one-row keep-out (18.90 um), four partitions
 # of 1065.96 um with two-row channels (3 x 7.56 um), a one-row keep-out, the
-# top's band of 93 rows (351.54 um) and one row for pin access, in all
-# 18.90 + 4263.84 + 22.68 + 3.78 + 351.54 + 3.78 = 4664.52 um. The band's fence
-# (1345.92 by 343.98 um) holds the 231,000 um2 of cells that the top synthesizes
-# to, with ABC's buffers left out, at 50%.
-# The partition came out 116 um taller than the planned 950 um, so the block is
-# 4,665 um tall instead of about 4,250.
-export DIE_AREA = 0 0 1450.56 4664.52
-export CORE_AREA = 4.80 3.78 1445.76 4660.74
+# top's band of 116 rows (438.48 um) and one row for pin access, in all
+# 18.90 + 4263.84 + 22.68 + 3.78 + 438.48 + 3.78 = 4751.46 um.
+# The band's fence (1345.92 by 430.92 um) holds the top's cells at 53% once
+# they are routed: 310,000 um2 with scan flops, repair buffers, the clock tree
+# and diodes, against 231,000 um2 from synthesis (ABC's buffers left out). A
+# band of 93 rows held them at 69%, and detailed routing detoured the NCO
+# table's nets to twice their length.
+# The partition came out 116 um taller than the planned 950 um, and the band
+# 87 um taller than the planned 350 um, so the block is 4,751 um tall instead
+# of about 4,250.
+export DIE_AREA = 0 0 1450.56 4751.46
+export CORE_AREA = 4.80 3.78 1445.76 4747.68
 export PARTITION_ORIGIN = 19.20 18.90
 export PARTITION_CHANNEL = 7.56
 export MACRO_PLACE_HALO = 1.92 3.78
 export MAKE_TRACKS = flow/common/ihp_tracks.tcl
+export LAYER_PARASITICS_FILE = flow/forestay_pim/layer_rc.tcl
 export FASTROUTE_TCL = flow/forestay_pim/fastroute.tcl
 export MACRO_PLACEMENT_TCL = flow/forestay_pim/macro_place.tcl
 export POST_MACRO_PLACE_TCL = flow/forestay_pim/pins.tcl
 export TAPCELL_TCL = flow/forestay_pim/rows.tcl
 export PDN_TCL = flow/forestay_pim/pdn.tcl
-export POST_PDN_TCL = flow/forestay_pim/tm2_spacing.tcl
+export POST_PDN_TCL = flow/forestay_pim/post_pdn.tcl
 # Scan flops go in before the power grid, because scan_replace crashes on IHP
 # once the grid exists.
 export POST_FLOORPLAN_TCL = flow/forestay_pim/scan_replace.tcl
@@ -38,7 +43,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
 # Placement
-export PLACE_DENSITY = 0.60
+# The band's fence is 50% full at placement, so a target density of 0.55
+# spreads the cells over it.
+export PLACE_DENSITY = 0.55
 # Timing-driven placement stops in the placer's rebuffering (RSZ-2008, wire
 # step options empty) on this netlist, first on a 62-load net and, with the
 # wide nets held, on a 3-input gate after 28 nets that it could not buffer
@@ -46,7 +53,7 @@ export PLACE_DENSITY = 0.60
 # routability, and setup is repaired before the clock tree.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = flow/forestay_pim/band_members.tcl
+export PRE_DETAIL_PLACE_TCL = flow/forestay_pim/band_release.tcl
 # The chains are stitched by location once the cells have their places, so the
 # repair that follows buffers their long wires to the south pins.
 export POST_GLOBAL_PLACE_TCL = flow/forestay_pim/scan_stitch.tcl

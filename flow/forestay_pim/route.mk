@@ -9,11 +9,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/forestay_pim/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/forestay_pim/post_global_route.tcl
 
 # Worst slack at global routing, in ns, with which detailed routing may start
-# Setup reads 0.2 to 0.3 ns worse on global-route parasitics than after the
+# Setup reads up to 0.3 ns worse on global-route parasitics than after the
 # tree, and the rest of a miss is left to the ECO on the routed design.
 export TOP_GRT_SETUP_FLOOR = -0.40
 export TOP_GRT_HOLD_FLOOR = -0.02
 
 # Fill
-# Plain fill cells only, since decap cells break Metal1 spacing (M1.b) on IHP.
+# eco.tcl places the fill after its repair. Plain fill cells only, since decap
+# cells break Metal1 spacing (M1.b) on IHP.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -213,3 +213,23 @@ dict for {chain flops} $chains {
     puts "scan: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $position flops"
 }
 close $order_file
+
+# Move the south port buffers beside their pins
+# The placer leaves each port buffer near its logic, which for the partitions'
+# chain ports can be 4 mm from the pin, and the port's own wire then breaks the
+# slew limit. Beside the pin the buffer drives a short wire, and the repair that
+# follows buffers the long net behind it.
+set moved 0
+set die_bottom [[$block getDieArea] yMin]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [[[lindex [$bterm getBPins] 0] getBBox] yMin] != $die_bottom} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            place_by_pin $inst $bterm
+            incr moved
+        }
+    }
+}
+puts "scan: $moved buffers of south ports moved beside their pins"

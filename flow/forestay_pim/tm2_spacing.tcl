@@ -14,20 +14,20 @@ foreach net [$block getNets] {
     }
 }
 
-# Check each pair of wide lines that run side by side
-# Lines wider than 5 um must keep 5 um apart where they run side by side for
-# over 50 um (the kit's TM2.bR), which the flow's router rules do not cover.
-set wide [expr {round(5.0 * $dbu)}]
+# Check each pair of lines that run side by side where one of them is wide
+# Lines must keep 5 um apart where one of them is wider than 2.5 um and they
+# run side by side for over 50 um (the kit's TM2.bR), which the flow's router
+# rules do not cover.
+set wide [expr {round(2.5 * $dbu)}]
 set space [expr {round(5.0 * $dbu)}]
 set run [expr {round(50.0 * $dbu)}]
 set violations 0
 set count [llength $shapes]
 for {set i 0} {$i < $count} {incr i} {
     lassign [lindex $shapes $i] net_a ax0 ay0 ax1 ay1
-    if {min($ax1 - $ax0, $ay1 - $ay0) <= $wide} continue
     for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
         lassign [lindex $shapes $j] net_b bx0 by0 bx1 by1
-        if {min($bx1 - $bx0, $by1 - $by0) <= $wide} continue
+        if {min($ax1 - $ax0, $ay1 - $ay0) <= $wide && min($bx1 - $bx0, $by1 - $by0) <= $wide} continue
         set overlap_x [expr {min($ax1, $bx1) - max($ax0, $bx0)}]
         set overlap_y [expr {min($ay1, $by1) - max($ay0, $by0)}]
         if {$overlap_x > $run && $overlap_y < 0 && -$overlap_y < $space} {
@@ -43,6 +43,6 @@ for {set i 0} {$i < $count} {incr i} {
     }
 }
 if {$violations > 0} {
-    error "tm2: $violations pairs of wide TopMetal2 lines closer than 5 um"
+    error "tm2: $violations pairs of TopMetal2 lines closer than 5 um beside a wide one"
 }
-puts "tm2: $count TopMetal2 shapes, none closer than 5 um along a wide run"
+puts "tm2: $count TopMetal2 shapes, none closer than 5 um beside a wide one"

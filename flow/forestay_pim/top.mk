@@ -47,9 +47,9 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 # Each stage's stamp covers its own settings and scripts, so that a change to
 # a later stage does not place the design again.
 TOP_LAYOUT_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SYNTH_INPUTS) \
-	flow/forestay_pim/layout.mk flow/common/ihp_tracks.tcl \
+	flow/forestay_pim/layout.mk flow/common/ihp_tracks.tcl flow/forestay_pim/layer_rc.tcl \
 	$(addprefix flow/forestay_pim/,fastroute.tcl macro_place.tcl pins.tcl rows.tcl pdn.tcl \
-	tm2_spacing.tcl scan_replace.tcl scan_stitch.tcl band_members.tcl)
+	tm2_spacing.tcl pdn_trim.tcl post_pdn.tcl scan_replace.tcl scan_stitch.tcl band_release.tcl)
 
 $(TOP_STAMPS)/layout.inputs: $(TOP_STAMPS)/synth.done FORCE
 	$(call content_stamp,$(TOP_LAYOUT_INPUTS))
@@ -90,14 +90,27 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.inputs
 	$(TOP_FLOW) do-5_1_grt
 	touch $@
 
-# Detailed routing and fill
+# Detailed routing
 # Detailed routing takes ROUTE_CORES threads. Its result does not depend on
 # the thread count.
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 	cat $(TOP_REPORTS)/5_1_grt_gate.txt
 	grep -q '^route gate: PASS' $(TOP_REPORTS)/5_1_grt_gate.txt
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route
-	$(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Timing ECO on the routed design, and fill
+# eco.tcl repairs slew, setup and hold on extracted wires at both corners,
+# reroutes what changed and writes 5_route.odb in place of the flow's fill step.
+TOP_ECO_INPUTS = $(addprefix flow/forestay_pim/,eco.tcl timing_report.tcl buffer_chains.tcl diodes.tcl \
+	route.mk fastroute.tcl)
+
+$(TOP_STAMPS)/eco.inputs: FORCE
+	$(call content_stamp,$(TOP_ECO_INPUTS))
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.inputs
+	rm -f $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	touch $@
 
 # Final database, netlist, parasitics and GDS with the partitions merged
@@ -106,7 +119,7 @@ TOP_FINAL_INPUTS = $(BRANCH_GDS)
 $(TOP_STAMPS)/final.inputs: FORCE
 	$(call content_stamp,$(TOP_FINAL_INPUTS))
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.inputs
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.inputs
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
@@ -130,7 +143,7 @@ $(TOP_STAMPS)/layout_views.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/layout_v
 		-rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(TOP_VIEWS_DIR)/forestay_pim.png
 	touch $@
 
-.PHONY: top-views top-synth top-gpl top-place top-cts top-grt top-route top-final
+.PHONY: top-views top-synth top-gpl top-place top-cts top-grt top-route top-eco top-final
 top-views: $(TOP_STAMPS)/views.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-gpl: $(TOP_STAMPS)/gpl.done
@@ -138,4 +151,5 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/layout_views.done

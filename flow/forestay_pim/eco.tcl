@@ -1,0 +1,98 @@
+# Timing ECO on the routed design
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source flow/forestay_pim/timing_report.tcl
+source flow/forestay_pim/buffer_chains.tcl
+
+# Time with the constraints as the tree step left them
+# They already count the port budgets from the registers' mean clock arrival,
+# and OpenSTA cannot replace an input delay that has a reference pin, so the
+# SDC is not read again.
+set_propagated_clock [all_clocks]
+
+# Extract the routed wires for each corner
+# The kit's extraction rules are nominal, so the capacitance is scaled 12% up
+# at the slow corner and down at the fast one, as sign-off takes it.
+proc extract_corners {stage} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set raw [file join $::env(RESULTS_DIR) ${stage}_nominal.spef]
+    write_spef $raw
+    set file [open $raw]
+    set text [read $file]
+    close $file
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set scaled $text
+        if {![regsub {\*C_UNIT 1 PF} $scaled "*C_UNIT $scale PF" scaled]} {
+            error "eco: no C_UNIT line in the extracted parasitics"
+        }
+        set path [file join $::env(RESULTS_DIR) ${stage}_$corner.spef]
+        set file [open $path w]
+        puts -nonewline $file $scaled
+        close $file
+        read_spef -corner $corner $path
+    }
+    file delete $raw
+}
+extract_corners 5_2_route
+report_corners 5_2_route
+
+# Repair slew, capacitance, setup and hold on the extracted wires
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup
+if {[strip_buffer_chains]} {
+    repair_timing_helper -setup
+    strip_buffer_chains
+}
+repair_timing_helper -hold
+
+# Give diodes to the partition nets that the repair split
+# A buffer put in ahead of a partition pin leaves that pin's net without the
+# diode that it had.
+source flow/forestay_pim/diodes.tcl
+place_partition_diodes
+detailed_placement
+check_placement -verbose
+
+# Route every net afresh along its global route
+# The router cannot read back its own wires to the ports and the partitions'
+# pins (DRT-1010, unsupported non-orthogonal wire), and with the other wires
+# kept it rerouted nets over them and left 270,000 markers. So every signal
+# wire is dropped, and the global routes, updated for the changed nets, lead
+# a full detailed route.
+global_route -end_incremental
+set block [ord::get_db_block]
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+}
+puts "eco: wires of $dropped nets dropped"
+global_connect
+
+# Route and repair antennas
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt] -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
+
+# Fill the rows
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# Write the routed database
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# Report both corners on the new wires
+extract_corners 5_3_eco
+report_corners 5_3_eco
