@@ -248,3 +248,5 @@ LAYER_PROPS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 pictures: | setup
 	klayout -zz -r flow/pim_branch/picture.py -rd gds=$(BRANCH_RESULTS)/6_final.gds \
 		-rd layers=$(LAYER_PROPS) -rd png=runs/pim_branch_routed.png -rd width=600 -rd height=475
+	klayout -zz -r flow/forestay_pim/picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+		-rd layers=$(LAYER_PROPS) -rd png=runs/forestay_pim_routed.png

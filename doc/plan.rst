@@ -22,6 +22,15 @@ This document is the specification. Ports, registers and the behaviour seen
 at them are in Forestay-PIM interface. The reference model
 (``model/pim_model.py``) implements every formula below bit for bit.
 
+RTL freeze
+----------
+
+The RTL of both levels (``rtl/`` and the file lists in ``designs/``) is
+frozen as it stands at commit d9f0fd1, the RTL that both levels were routed
+from and signed off with. From here on an RTL change needs a reason from a
+sign-off report, a design review finding or a failing test, and the reason
+is given with the change.
+
 Levels
 ------
 
@@ -366,9 +375,9 @@ through its test input while ``scan_en`` is 1.
 Floorplan
 ---------
 
-The block is 1,450.56 um wide and 4,664.52 um tall, 3.2 times as tall as
-it is wide. The top's own logic is a band 343.98 um tall along the north
-edge, under the AHB pins, with ``frame_sync`` at its west end and the result
+The block is 1,450.56 um wide and 4,751.46 um tall, 3.3 times as tall as
+it is wide. The top's own logic is a band of 116 rows, 438.48 um tall, along
+the north edge, under the AHB pins, with ``frame_sync`` at its west end and the result
 link at its east end. The four partitions are stacked below it,
 ``u_branch0`` at the north, 7.56 um apart. A vertical channel 89.28 um wide
 between the partitions' east edges and the block's east edge carries the
@@ -380,7 +389,12 @@ The channel was planned at about 70 um. There, global routing overflowed
 5,272 times where the 200-odd channel nets beside ``u_branch0`` spilled over
 the partition, and at 89.28 um it overflows none. The block is taller than
 the 4,250 um first planned because the partition is 1,065.96 um tall (see
-below).
+below) and the band is 88 um taller than the 350 um first planned. The
+band's fence holds the top's cells at 53% once they are routed: about
+310,000 um² with scan flops, repair buffers, the clock tree and antenna
+diodes, against 231,000 um² from synthesis. A band of 93 rows (343.98 um)
+held them at 69%, and detailed routing there took the NCO table's nets to
+twice their placed length, which missed setup by 2.77 ns.
 
 A partition is sized at 53% utilization from the cell area of the first
 synthesis (cells and macros over the core). The width is set by the north
