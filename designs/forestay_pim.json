@@ -77,6 +77,7 @@
       "+test=case +case=edges",
       "+test=case +case=fullscale",
       "+test=case +case=strong",
+      "+test=case +case=shallow",
       "+test=resets",
       "+test=align",
       "+test=link",

@@ -114,7 +114,9 @@ it. Test names are runs of the top-level testbench (``+test=NAME``, and
      - ``pk_ready`` grants one whole four-beat record, given only when the
        top has room for all four. The partition sends each beat once, with
        ``pk_valid`` high for one cycle per beat.
-     - every search of the testbench sends its records under this rule.
-       No run makes the top withhold the grant while a record waits, so a
-       partition that ignored ``pk_ready`` would pass (mutant
-       ``u_peak_out.ready_q`` stuck at 1 survives); open
+     - every search of the top-level testbench sends its records under
+       this rule. The top grants within a few cycles, so the partition
+       testbench (``tb/pim_branch_tb.sv``, ``+case=shallow`` and
+       ``+case=blocks3 +branch=2``) withholds ``pk_ready`` for 1,500 cycles
+       after a search and checks that no beat leaves until one grant brings
+       the whole record

@@ -95,3 +95,12 @@ load_ff = 20.0
 what = "unread_input"
 names = ["test_mode"]
 reason = "declared with the scan ports for the top; the partition has no synchronizer or bypass that reads it"
+
+# Partition testbench
+# The top grants a peak record within a few cycles of its arrival, so no run of
+# the top's bench makes a record wait for pk_ready. This bench drives the
+# partition alone and withholds the grant for 1,500 cycles after a search.
+[[extra_bench]]
+top = "pim_branch_tb"
+files = ["tb/pim_tb_pkg.sv", "tb/pim_tb_stream_driver.sv", "tb/pim_branch_tb.sv"]
+plusargs = ["+case=shallow", "+case=blocks3 +branch=2"]

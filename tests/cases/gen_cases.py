@@ -263,6 +263,40 @@ def check_strong(case):
             raise RuntimeError(f"strong case: {kind} words {[f'{value:08x}' for value in values]}")
 
 
+def shallow_streams(rng, case, length, delay):
+    """Weak echoes at delay - 1, delay and delay + 1, redrawn until bit 0 of an even lower neighbour
+    moves the fraction."""
+    for attempt in range(1, 201):
+        downlink = gaussian_downlink(rng, 7000, length)
+        phase = rng.uniform(-np.pi, np.pi)
+        echoes = [Echo(delay + offset, gain, phase) for offset, gain in zip((-1, 0, 1), (0.036, 0.04, 0.036))]
+        streams = branch_streams(rng, downlink, case.nco_frequency, echoes, 12)
+        reference = model.reference_stream(*downlink, case.nco_frequency)
+        record, _ = model.branch_search(streams[0], streams[1], reference, case.starts, case.blocks, case.shift)
+        if record.lag != delay or record.below & 1:
+            continue
+        fraction = model.interpolate(record)[0]
+        moved = model.interpolate(model.PeakRecord(record.lag, record.power, record.below | 1, record.above,
+                                                   record.edge))[0]
+        if moved != fraction:
+            print(f"  lag {delay}: peak {record.power}, below {record.below}, above {record.above}, fraction "
+                  f"{fraction}, {moved} with bit 0 of below set, on attempt {attempt}", flush=True)
+            return streams
+    raise RuntimeError(f"no shallow peak at lag {delay}; change the seed or the gains")
+
+
+def shallow_case(rng):
+    case = Case("shallow", blocks=1, shift=1, nco_frequency=0x1F3A5C71, velocity_factor=0xA3D7,
+                trigger_offset=0, starts=[80])
+    length = stream_length(case.starts)
+
+    # Peaks only a few hundred above their neighbours, so the fraction turns on the lowest bit of each
+    case.planted = [23, 87, 150, 211]
+    for delay in case.planted:
+        case.streams.append(shallow_streams(rng, case, length, delay))
+    return case
+
+
 def workload_case(rng):
     case = Case("workload", blocks=1, shift=1, nco_frequency=0xF5C28F5C, velocity_factor=0xD99A,
                 trigger_offset=0, starts=[150], searches=6)
@@ -338,8 +372,10 @@ def write_case(case):
     beats = []
     peaks = []
     powers = []
+    record_words = []
     for starts in case.search_starts():
         records = search_peaks(case, starts)
+        record_words += [word for record in records for word in model.peak_beats(record)]
         beats += model.result_beats(records, case.velocity_factor)
         peaks += [model.peak_flags(record) for record in records]
         powers += [records[branch].power for branch in model.rank(records)]
@@ -360,9 +396,10 @@ def write_case(case):
     write_lines(folder / "peaks.hex", [f"{value:08x}" for value in peaks])
     write_lines(folder / "streams.hex", stream_lines(case.streams))
 
-    # Write full peak powers only where every search has listed starts and so is exact
+    # Write full peak powers and the partitions' records only where every search has listed starts and so is exact
     if len(case.starts) == case.searches * case.blocks:
         write_lines(folder / "powers.hex", [f"{value:08x}" for value in powers])
+        write_lines(folder / "records.hex", [f"{value:08x}" for value in record_words])
 
     multiply, inverse = rail_counts(case)
     size = (folder / "streams.hex").stat().st_size
@@ -371,7 +408,7 @@ def write_case(case):
 
 
 def main():
-    builders = (basic_case, blocks3_case, edges_case, fullscale_case, workload_case, strong_case)
+    builders = (basic_case, blocks3_case, edges_case, fullscale_case, workload_case, strong_case, shallow_case)
     for index, build in enumerate(builders):
         print(f"case {build.__name__[:-5]}", flush=True)
         write_case(build(np.random.default_rng([SEED, index])))
