@@ -116,5 +116,16 @@ test-check-targets:
 		echo "test-check-targets: FAIL, the check failed for another reason"; exit 1; }
 	@echo "test-check-targets: PASS, the check refused the utilization"
 
+# A narrow TopMetal2 strap 4 um beside a wide one, on the top's floorplan
+.PHONY: test-check-tm2
+test-check-tm2:
+	@mkdir -p $(OWN_TESTS)
+	@if $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/tm2_close_strap.tcl > $(OWN_TESTS)/tm2.log 2>&1; then \
+		cat $(OWN_TESTS)/tm2.log; echo "test-check-tm2: FAIL, the check passed a strap too close"; exit 1; fi
+	@cat $(OWN_TESTS)/tm2.log
+	@grep -q "tm2: 1 pairs of TopMetal2 lines closer than 5 um beside a wide one" $(OWN_TESTS)/tm2.log || { \
+		echo "test-check-tm2: FAIL, the check failed for another reason"; exit 1; }
+	@echo "test-check-tm2: PASS, the check refused the strap"
+
 .PHONY: test-signoff-own
-test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets
+test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets test-check-tm2
