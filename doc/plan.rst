@@ -337,7 +337,13 @@ Clocks and resets
 ``clk`` enters on the east edge at mid-height. Its tree runs along the east
 channel to each partition's clock pin and into the top band. The top
 balances its own flops against the insertion delay that each partition's
-timing view gives. The kit's fanout limit of 8 binds every tree.
+timing view gives. The tree builder balances them on placement estimates,
+which put the top's own tree about 0.65 ns slower at the slow corner than
+its extracted wires do. The routed design's ECO therefore measures both
+means on extracted wires and puts delay cells ahead of the top's register
+tree until the two lie within a few tens of picoseconds. Flat timing then
+counts port budgets from the same point as the top's sign-off does. The
+kit's fanout limit of 8 binds every tree.
 
 Clock gates (``pim_clock_gate``, an sg13g2_slgcp_1 with its test enable on
 ``scan_en``) stop the transform engine, the reference pipeline and the

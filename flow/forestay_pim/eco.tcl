@@ -38,9 +38,26 @@ proc extract_corners {stage} {
 extract_corners 5_2_route
 report_corners 5_2_route
 
+# Repair with a setup margin
+# Sign-off counts port budgets from the top's registers and flat timing from
+# every register of the block. After the balance the two references lie
+# within a few tens of picoseconds, and the margin covers that on the port
+# paths.
+set ::env(SETUP_SLACK_MARGIN) 0.1
+
+# Repair slew to 10% inside the limit
+# Every signal net is routed again after the repair, which moved the slew of
+# a few pins by 3% and put them over the 1 ns limit.
+set ::env(SLEW_MARGIN) 10
+
 # Repair slew, capacitance, setup and hold on the extracted wires
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Balance the top's registers against the partitions on the extracted tree
+# The delay cells go in inside the incremental session, so that their nets
+# get global routes.
+source flow/forestay_pim/clock_balance.tcl
 repair_design_helper
 repair_timing_helper -setup
 if {[strip_buffer_chains]} {

@@ -102,7 +102,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 # Timing ECO on the routed design, and fill
 # eco.tcl repairs slew, setup and hold on extracted wires at both corners,
 # reroutes what changed and writes 5_route.odb in place of the flow's fill step.
-TOP_ECO_INPUTS = $(addprefix flow/forestay_pim/,eco.tcl timing_report.tcl buffer_chains.tcl diodes.tcl \
+TOP_ECO_INPUTS = $(addprefix flow/forestay_pim/,eco.tcl clock_balance.tcl timing_report.tcl buffer_chains.tcl diodes.tcl \
 	route.mk fastroute.tcl)
 
 $(TOP_STAMPS)/eco.inputs: FORCE
