@@ -78,3 +78,33 @@ both corners. A dash means the stage does not give the figure.
      - 1 (TM2.bR)
      - 346,149 own cells (20,594 placed)
      - top_route_signoff.rst
+   * - forestay_pim
+     - adabc86, sign-off
+     - GDS, sign-off
+     - +0.030
+     - 0.000
+     - +0.074 (fast)
+     - 0
+     - 0
+     - 340,565 own cells (20,190 placed)
+     - top_closure.rst
+   * - both levels
+     - aec2dcb, ``make signoff`` from a clean clone
+     - GDS, sign-off, own checks
+     - +0.361 / +0.030
+     - 0.000
+     - +0.047 / +0.074 (fast)
+     - 0
+     - 0 / 0
+     - as recorded
+     - make_signoff.rst
+   * - forestay_pim
+     - 91e3d1d (clock balance), sign-off
+     - GDS, sign-off
+     - +0.089
+     - 0.000
+     - +0.111 (fast)
+     - 0
+     - 0
+     - 340,684 own cells (20,206 placed)
+     - top_closure.rst
