@@ -39,7 +39,7 @@ BRANCH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	BRANCH_FILE_LIST=$(BRANCH_FILE_LIST)
 BRANCH_RTL = $(shell grep -v '^\s*\#' $(BRANCH_FILE_LIST))
 BRANCH_SYNTH_INPUTS = $(BRANCH_FILE_LIST) $(BRANCH_RTL) $(BRANCH_CONFIG) \
-	flow/common/synth.tcl flow/pim_branch/pim_branch.sdc constraints/pim_branch.func.sdc
+	flow/common/synth.tcl flow/common/kit_libs.mk flow/pim_branch/pim_branch.sdc constraints/pim_branch.func.sdc
 BRANCH_LAYOUT_INPUTS = $(BRANCH_RESULTS)/1_2_yosys.v $(BRANCH_SYNTH_INPUTS) \
 	flow/pim_branch/layout.mk $(wildcard flow/common/*.tcl) \
 	$(addprefix flow/pim_branch/,floorplan.tcl rows.tcl pdn.tcl scan_replace.tcl \

@@ -3,6 +3,25 @@ include = "signoff/pim_branch.limits.toml"
 design = "designs/pim_branch.json"
 patience = 2
 
+
+# Corners
+# The kit's three corners, each read from the kit's current standard-cell
+# Liberty (release 0.1.4) in place of the flow platform's older copy.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [files]
 synth = "build/pim_branch/results/ihp-sg13g2/pim_branch/base/1_2_yosys.v"
 odb = "build/pim_branch/results/ihp-sg13g2/pim_branch/base/6_final.odb"

@@ -24,6 +24,7 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 export ADDITIONAL_GDS = build/pim_branch/results/ihp-sg13g2/pim_branch/base/6_final.gds
 
 # Corners
+include flow/common/kit_libs.mk
 export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 

@@ -33,7 +33,7 @@ $(TOP_STAMPS)/views.done: $(TOP_STAMPS)/views.inputs
 # Top synthesis
 TOP_RTL = $(shell grep -v '^\s*\#' $(TOP_FILE_LIST))
 TOP_SYNTH_INPUTS = $(TOP_FILE_LIST) $(TOP_RTL) $(TOP_CONFIG) $(TOP_VIEWS) \
-	flow/common/synth.tcl flow/forestay_pim/forestay_pim.sdc constraints/forestay_pim.func.sdc
+	flow/common/synth.tcl flow/common/kit_libs.mk flow/forestay_pim/forestay_pim.sdc constraints/forestay_pim.func.sdc
 
 $(TOP_STAMPS)/synth.inputs: $(TOP_STAMPS)/views.done FORCE
 	$(call content_stamp,$(TOP_SYNTH_INPUTS))

@@ -23,6 +23,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach shape,$(SRAM_SHAPES),$(SRAM_DIR)/lib/$(s
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Corners
+include flow/common/kit_libs.mk
 # Setup closes at the slow corner, and SRAM input hold binds there too, so the
 # flow repairs with both corners loaded and synthesis maps against the slow library.
 export CORNERS = slow fast

@@ -53,15 +53,16 @@ proc results_dir {level} {
 }
 
 # Kit views
-# Cells are read from the flow's platform, whose Liberty the flow and sign-off
-# use, and which is an older release than the kit's own. SRAMs come from the kit.
+# Cells and SRAMs are read from the kit: the standard cells from its current
+# Liberty release (0.1.4), which the flow and sign-off read too, in place of
+# the flow platform's older copy.
 foreach name {PDK_ROOT FLOW_HOME} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
 }
 set kit_root "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref"
-set cell_root "$::env(FLOW_HOME)/platforms/ihp-sg13g2/lib"
+set cell_root "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"
 
 # Read the report of a level's whole sign-off run
 # The run must be whole (not early, nothing left out) and of the level's
