@@ -77,19 +77,19 @@ test-check-scan-shift:
 		echo "test-check-scan-shift: FAIL, the check failed for another reason"; exit 1; }
 	@echo "test-check-scan-shift: PASS, the check refused the short chain order"
 
-# A result link whose valid has no reset
+# A result link whose entry count has no reset
 .PHONY: test-check-xprop
 test-check-xprop:
 	@mkdir -p $(OWN_TESTS)
-	sed "0,/res_valid <= 1'b0;/{//d}" rtl/top/pim_result_link.sv > $(OWN_TESTS)/pim_result_link.sv
+	sed "0,/count <= 3'd0;/{//d}" rtl/top/pim_result_link.sv > $(OWN_TESTS)/pim_result_link.sv
 	@! cmp -s rtl/top/pim_result_link.sv $(OWN_TESTS)/pim_result_link.sv
 	@if XPROP_REPLACE=$(OWN_TESTS)/pim_result_link.sv XPROP_WORK=$(OWN_TESTS)/xprop \
 		tclsh scripts/signoff/xprop.tcl > $(OWN_TESTS)/xprop.log 2>&1; then \
-		cat $(OWN_TESTS)/xprop.log; echo "test-check-xprop: FAIL, the check passed a valid without reset"; exit 1; fi
+		cat $(OWN_TESTS)/xprop.log; echo "test-check-xprop: FAIL, the check passed a link count without reset"; exit 1; fi
 	@cat $(OWN_TESTS)/xprop.log
 	@grep -q "^xprop: res_valid unknown" $(OWN_TESTS)/xprop.log || { \
 		echo "test-check-xprop: FAIL, the check failed for another reason"; exit 1; }
-	@echo "test-check-xprop: PASS, the check refused the valid without reset"
+	@echo "test-check-xprop: PASS, the check refused the link count without reset"
 
 # Functional constraints with a setup uncertainty that no path meets
 .PHONY: test-check-flat-sta

@@ -18,9 +18,12 @@ module pim_result_link (
 );
 
   logic [3:0][63:0] beat;
-  logic [2:0][63:0] queue;
-  logic             last_taken;
-  logic             accept;
+  logic [4:0][63:0] entry;
+  logic [2:0]       count;
+  logic             taken;
+  logic             pending;
+  logic [4:0][63:0] held;
+  logic [2:0]       held_count;
 
   // Format one beat per rank
   for (genvar rank = 0; rank < 4; rank++) begin : g_beat
@@ -35,28 +38,52 @@ module pim_result_link (
                          2'(rank)};
   end
 
-  // Take a new set when the link is empty or its last beat goes now
-  assign last_taken = res_valid && res_ready && res_data[7];
-  assign accept = set_done && (!res_valid || last_taken);
+  // Retire the beat taken at the last edge
+  // res_ready loads only the taken register, so the entries learn of a transfer
+  // one cycle late and the outputs show the next entry meanwhile. A set that
+  // completes while the last beat of the previous set is shown waits behind it
+  // as pending, and is kept only if that beat was taken at the same edge.
+  always_comb begin
+    held = entry;
+    held_count = count;
+    if (taken) begin
+      held = {64'd0, entry[4:1]};
+      held_count = count - 3'd1;
+    end else if (pending) begin
+      held = {256'd0, entry[0]};
+      held_count = 3'd1;
+    end
+  end
 
+  assign res_valid = held_count != 3'd0;
+  assign res_data = held[0];
+
+  // Take a new set when the link is empty or shows its last beat
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_valid <= 1'b0;
-      res_data <= 64'd0;
-      queue <= '0;
+      entry <= '0;
+      count <= 3'd0;
+      taken <= 1'b0;
+      pending <= 1'b0;
       dropped <= 1'b0;
     end else begin
-      dropped <= set_done && !accept;
+      taken <= res_ready && res_valid;
+      entry <= held;
+      count <= held_count;
+      pending <= 1'b0;
+      dropped <= pending && !taken;
 
-      if (accept) begin
-        res_valid <= 1'b1;
-        res_data <= beat[0];
-        queue <= beat[3:1];
-      end else if (last_taken) begin
-        res_valid <= 1'b0;
-      end else if (res_valid && res_ready) begin
-        res_data <= queue[0];
-        queue <= {64'd0, queue[2:1]};
+      if (set_done) begin
+        if (held_count == 3'd0) begin
+          entry <= {64'd0, beat};
+          count <= 3'd4;
+        end else if (held_count == 3'd1) begin
+          entry <= {beat, held[0]};
+          count <= 3'd5;
+          pending <= 1'b1;
+        end else begin
+          dropped <= 1'b1;
+        end
       end
     end
   end
