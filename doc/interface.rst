@@ -150,6 +150,10 @@ power; equal powers are ranked by lower branch number first). A beat is
 transferred in a cycle in which ``res_valid`` and ``res_ready`` are both high.
 ``res_valid`` stays high and ``res_data`` stays unchanged until the beat is
 taken. Beats of one set follow each other as fast as ``res_ready`` allows.
+``res_ready`` is sampled by one register at the pin, and no path runs from
+``res_ready`` to ``res_valid`` or ``res_data`` within a cycle, so the
+canceller may drive ``res_ready`` from a register or from logic, with the
+input delay given in the timing budgets.
 
 .. list-table:: ``res_data`` beat
    :header-rows: 1
@@ -189,7 +193,13 @@ taken. Beats of one set follow each other as fast as ``res_ready`` allows.
 A core reset while a set is partly sent drops the rest of the set; the first
 beat after the reset is the rank 0 beat of a new set. A search that completes
 while the previous set is still not fully sent drops its own set and
-increments ``DROPPED``. While the core is in reset ``res_valid`` is 0 and
+increments ``DROPPED``. A search completes in the cycle before its rank 0
+beat would show on an empty link, ``T_RESULT`` - 1 cycles after cycle A (see
+Latencies seen at the ports). A search that completes in the cycle in which
+the last beat of the previous set is taken keeps its set, and its rank 0
+beat follows in the next cycle. If that last beat is not taken in that
+cycle, the new set is dropped, and ``DROPPED`` counts it one cycle later than
+a set dropped in any other cycle. While the core is in reset ``res_valid`` is 0 and
 ``res_ready`` is ignored.
 
 Latencies seen at the ports

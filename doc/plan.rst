@@ -31,6 +31,13 @@ from and signed off with. From here on an RTL change needs a reason from a
 sign-off report, a design review finding or a failing test, and the reason
 is given with the change.
 
+One change has been made since. The result link's ``res_ready`` fanned out
+through about 3.6 ns of buffers and gates to every data register of the
+link, the top's worst setup path (+0.089 ns at the slow corner with the
+standard-cell Liberty 0.1.3, +0.051 ns in flat timing of the same layout
+with 0.1.4). The link now samples ``res_ready`` into one register, as
+described under Top ``forestay_pim``.
+
 Levels
 ------
 
@@ -330,6 +337,16 @@ The NCO and trigger step on branch 0's downlink valid, taken from the
 registered in the top band and again at the partition's pins, and every
 ``sts_*`` and ``pk_*`` signal at both ends too, because the route to
 ``u_branch3`` is about 3.8 mm long.
+
+The result link samples ``res_ready`` into a single register, so the pin
+loads one flop and its 3.8 ns input budget leaves the rest of the cycle to
+that flop alone. The link holds up to five beats. Its outputs show the head
+beat, or the one behind it when the sampled ready says that the head was
+taken at the last edge, and the beats move up one cycle later. This keeps
+one beat a cycle and adds no cycle to ``T_RESULT``. A set that completes
+while the last beat of the previous set is shown is loaded behind that beat
+and kept only if the beat was taken at the same edge, which is the rule in
+Forestay-PIM interface, Results.
 
 Clocks and resets
 -----------------
