@@ -18,6 +18,13 @@ core clock. Each per-branch array is built from two 512x32 single-port macros
 ``make setup`` removes every view of RM_IHPSG13_1P_512x64_c2_bm_bist from the
 installed kit, and ``make check-macros`` shows that no netlist binds it.
 
+The block is closed and signed off on the kit's current standard-cell
+Liberty, release 0.1.4 (``libs.ref/sg13g2_stdcell/lib`` in the PDK), at the
+corners slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C. Synthesis, the
+repair steps, the partition's timing views, the sign-off command and the
+project's own timing checks all read these files by path. The flow
+platform's own copy is the older release 0.1.3 and is read by nothing.
+
 This document is the specification. Ports, registers and the behaviour seen
 at them are in Forestay-PIM interface. The reference model
 (``model/pim_model.py``) implements every formula below bit for bit.
