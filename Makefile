@@ -241,6 +241,32 @@ signoff: branch-final branch-views top-final
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
+# Pin order for the canceller
+# Read from the routed top that make top-final leaves, and rebuilds nothing,
+# so run it again after every change to the top's layout.
+PIN_ORDER_ODB ?= $(TOP_RESULTS)/6_final.odb
+PIN_ORDER_WORK := build/pin_order
+.PHONY: pin-order test-check-pin-order
+pin-order:
+	PIN_ORDER_ODB=$(PIN_ORDER_ODB) PIN_ORDER_OUT=doc/canceller_pins.rst \
+		$(OPENROAD) -exit -no_init -no_splash -threads 2 scripts/handoff/pin_order.tcl
+
+# Show that the pin order refuses a port off the east edge and a port without a pin
+test-check-pin-order:
+	@mkdir -p $(PIN_ORDER_WORK)
+	PIN_ORDER_SOURCE=$(PIN_ORDER_ODB) PIN_ORDER_BAD=$(PIN_ORDER_WORK)/moved_pins.odb \
+		$(OPENROAD) -exit -no_init -no_splash -threads 2 tests/cases/pin_order_moved_pins.tcl
+	@if PIN_ORDER_ODB=$(PIN_ORDER_WORK)/moved_pins.odb PIN_ORDER_OUT=$(PIN_ORDER_WORK)/canceller_pins.rst \
+		$(OPENROAD) -exit -no_init -no_splash -threads 2 scripts/handoff/pin_order.tcl \
+		> $(PIN_ORDER_WORK)/moved_pins.log 2>&1; then \
+		cat $(PIN_ORDER_WORK)/moved_pins.log; echo "test-check-pin-order: FAIL, the pin order passed moved pins"; exit 1; fi
+	@cat $(PIN_ORDER_WORK)/moved_pins.log
+	@grep -q "^pin-order: res_ready is not on the east edge" $(PIN_ORDER_WORK)/moved_pins.log || { \
+		echo "test-check-pin-order: FAIL, the pin order failed for another reason"; exit 1; }
+	@grep -qF "pin-order: pt2_q[7] has 0 pins, expected one" $(PIN_ORDER_WORK)/moved_pins.log || { \
+		echo "test-check-pin-order: FAIL, the pin order missed the port without a pin"; exit 1; }
+	@echo "test-check-pin-order: PASS, the pin order refused the moved pins"
+
 # Pictures for the records
 # Small layout pictures of the routed levels, committed under runs/.
 LAYER_PROPS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
