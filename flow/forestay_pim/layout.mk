@@ -38,7 +38,7 @@ export PDN_TCL = flow/forestay_pim/pdn.tcl
 export POST_PDN_TCL = flow/forestay_pim/post_pdn.tcl
 # Scan flops go in before the power grid, because scan_replace crashes on IHP
 # once the grid exists.
-export POST_FLOORPLAN_TCL = flow/forestay_pim/scan_replace.tcl
+export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 

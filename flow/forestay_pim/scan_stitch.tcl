@@ -1,7 +1,6 @@
 # Scan chains for forestay_pim
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+source flow/common/scan_procs.tcl
 
 # Find the clock port behind a flop's clock pin
 proc clock_port {inst} {
@@ -54,8 +53,8 @@ proc data_successor {inst} {
 set first_stage_patterns {*.meta$_* *u_core_reset.stage1$_* *.reset_seen$_*}
 set domains {clk {} hclk {}}
 set leads {}
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+foreach flop [scan_flops] {
+    set inst [lindex $flop 0]
     set port [clock_port $inst]
     if {![dict exists $domains $port]} {
         error "scan: [$inst getName] is clocked from $port"
@@ -74,35 +73,10 @@ foreach inst [$block getInsts] {
         dict set leads [$successor getName] $inst
         continue
     }
-    set box [$inst getBBox]
-    dict lappend domains $port [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}]]
+    dict lappend domains $port $flop
 }
 puts "scan: [llength [dict get $domains clk]] clk and [llength [dict get $domains hclk]] hclk flops,\
     [dict size $leads] synchronizer first stages"
-
-# Order flops as a snake through 40 um columns
-# Columns run west to east, or east to west when westward is set, and the
-# direction within a column alternates.
-proc snake {flops westward} {
-    set width [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set columns {}
-    foreach flop $flops {
-        dict lappend columns [expr {[lindex $flop 1] / $width}] $flop
-    }
-    set keys [lsort -integer [dict keys $columns]]
-    if {$westward} {
-        set keys [lreverse $keys]
-    }
-    set path {}
-    set upward 1
-    foreach key $keys {
-        set column [lsort -integer -index 2 [dict get $columns $key]]
-        lappend path {*}[expr {$upward ? $column : [lreverse $column]}]
-        set upward [expr {!$upward}]
-    }
-    return [lmap flop $path {lindex $flop 0}]
-}
 
 # Put each first stage right ahead of its successor
 # A chain that ends on a first stage, or passes from one to another flop, gives
@@ -122,103 +96,28 @@ proc with_first_stages {order leads} {
     return $path
 }
 
-# Cut a domain into horizontal bands, one for each chain
-# The southern band takes the first chain. Each chain runs west through the
-# lower half of its band and back east through the upper half, so that both
-# ends lie at the east end, above the channel that leads to the scan pins.
-proc domain_chains {flops count leads} {
-    set flops [lsort -integer -index 2 $flops]
-    set total [llength $flops]
-    set chains {}
-    set first 0
-    for {set chain 0} {$chain < $count} {incr chain} {
-        set length [expr {$total / $count + ($chain < $total % $count)}]
-        set band [lrange $flops $first [expr {$first + $length - 1}]]
-        set half [expr {$length / 2}]
-        set order [concat [snake [lrange $band 0 [expr {$half - 1}]] 1] [snake [lrange $band $half end] 0]]
-        lappend chains [with_first_stages $order $leads]
-        incr first $length
-    }
-    return $chains
-}
-
+# Cut each domain into bands, one for each chain
+# The clk flops take chains 16 to 18 from the south, and the hclk flops
+# chain 19. Both ends of each chain lie at the east end, above the channel
+# that leads to the scan pins.
 set chains {}
 set index 16
-foreach chain [domain_chains [dict get $domains clk] 3 $leads] {
-    dict set chains $index $chain
+foreach order [band_chains [dict get $domains clk] 3] {
+    dict set chains $index [with_first_stages $order $leads]
     incr index
 }
-dict set chains 19 [lindex [domain_chains [dict get $domains hclk] 1 $leads] 0]
-
-# Place a new cell inside the core above a south pin
-# The detailed placer moves it onto a row.
-proc place_by_pin {inst bterm} {
-    set block [ord::get_db_block]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {[[$block getCoreArea] yMin] + 4 * [$block getDbUnitsPerMicron]}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-}
+dict set chains 19 [with_first_stages [lindex [band_chains [dict get $domains hclk] 1] 0] $leads]
 
 # Stitch each chain
-# scan_in enters through a buffer at its pin, each flop's SCD takes the previous
-# flop's Q, and the last Q leaves through a buffer that replaces the RTL's tie
-# cell on scan_out.
-set buffer [[ord::get_db] findMaster sg13g2_buf_1]
-set order_file [open [file join $::env(RESULTS_DIR) scan_chains_stitched.txt] w]
-puts $order_file "# Scan chains of forestay_pim as stitched after global placement by flow/forestay_pim/scan_stitch.tcl"
-puts $order_file "# chain position instance (position 0 is next to scan_in)"
-dict for {chain flops} $chains {
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
-        error "scan: no scan_in\[$chain\] or scan_out\[$chain\] port"
-    }
-    if {[llength [[$scan_in getNet] getITerms]]} {
-        error "scan: scan_in\[$chain\] already has loads"
-    }
-
-    # Buffer the chain input
-    set input [odb::dbInst_create $block $buffer "scan_in_buffer_$chain"]
-    place_by_pin $input $scan_in
-    [$input findITerm A] connect [$scan_in getNet]
-    set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
-    [$input findITerm X] connect $net
-
-    # Link the flops
-    set position 0
-    foreach inst $flops {
-        set data [$inst findITerm SCD]
-        $data disconnect
-        $data connect $net
-        set net [[$inst findITerm Q] getNet]
-        puts $order_file "$chain $position [$inst getName]"
-        incr position
-    }
-
-    # Replace the tie cell with the output buffer
-    set port_net [$scan_out getNet]
-    foreach iterm [$port_net getITerms] {
-        set tie [$iterm getInst]
-        if {[[$tie getMaster] getName] ne "sg13g2_tielo"} {
-            error "scan: scan_out\[$chain\] is driven by [$tie getName], not a tie cell"
-        }
-        odb::dbInst_destroy $tie
-    }
-    set output [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-    place_by_pin $output $scan_out
-    [$output findITerm A] connect $net
-    [$output findITerm X] connect $port_net
-    puts "scan: chain $chain from scan_in\[$chain\] to scan_out\[$chain\], $position flops"
-}
-close $order_file
+# The port buffers stand 4 um inside the core, above their south pins.
+stitch_chains $chains 4 "Scan chains of forestay_pim as stitched after global placement by flow/forestay_pim/scan_stitch.tcl"
 
 # Move the south port buffers beside their pins
 # The placer leaves each port buffer near its logic, which for the partitions'
 # chain ports can be 4 mm from the pin, and the port's own wire then breaks the
 # slew limit. Beside the pin the buffer drives a short wire, and the repair that
 # follows buffers the long net behind it.
+set block [ord::get_db_block]
 set moved 0
 set die_bottom [[$block getDieArea] yMin]
 foreach bterm [$block getBTerms] {
@@ -227,7 +126,7 @@ foreach bterm [$block getBTerms] {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            place_by_pin $inst $bterm
+            place_by_pin $inst $bterm 4
             incr moved
         }
     }

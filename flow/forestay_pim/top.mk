@@ -47,9 +47,10 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 # Each stage's stamp covers its own settings and scripts, so that a change to
 # a later stage does not place the design again.
 TOP_LAYOUT_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SYNTH_INPUTS) \
-	flow/forestay_pim/layout.mk flow/common/ihp_tracks.tcl flow/forestay_pim/layer_rc.tcl \
+	flow/forestay_pim/layout.mk flow/forestay_pim/layer_rc.tcl \
+	$(addprefix flow/common/,ihp_tracks.tcl scan_replace.tcl scan_procs.tcl) \
 	$(addprefix flow/forestay_pim/,fastroute.tcl macro_place.tcl pins.tcl rows.tcl pdn.tcl \
-	tm2_spacing.tcl pdn_trim.tcl post_pdn.tcl scan_replace.tcl scan_stitch.tcl band_release.tcl)
+	tm2_spacing.tcl pdn_trim.tcl post_pdn.tcl scan_stitch.tcl band_release.tcl)
 
 $(TOP_STAMPS)/layout.inputs: $(TOP_STAMPS)/synth.done FORCE
 	$(call content_stamp,$(TOP_LAYOUT_INPUTS))

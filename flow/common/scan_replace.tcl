@@ -1,13 +1,14 @@
-# Scan flops for forestay_pim
+# Scan flops
 
-# Swap the top's flops for their scan twins
-# scan_replace crashes on IHP once the power grid exists, so it runs here.
-# The partitions are blocks and keep their own chains.
+# Swap every flop for its scan twin
+# This must come before the power grid, because scan_replace crashes on IHP
+# once the grid is built. Hardened blocks keep their own chains.
 scan_replace
 
-# Tie each scan flop's scan pins until the chains are stitched
-# SCE takes scan_en and SCD the flop's own output, so no scan pin floats or goes
-# untimed before scan_stitch.tcl rewires SCD.
+# Hold the chains open
+# The chains are not stitched yet, so scan_in and scan_out stay as the RTL ties
+# them. Meanwhile each scan flop takes scan_en on SCE and its own output on SCD,
+# which leaves no scan pin floating or untimed. Stitching rewires SCD.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan 0
@@ -17,7 +18,7 @@ foreach inst [$block getInsts] {
     if {[string match sg13g2_sdf* $master]} {
         set output [$inst findITerm Q]
         if {[$output getNet] eq "NULL"} {
-            error "scan: [$inst getName] has no Q net"
+            set output [$inst findITerm Q_N]
         }
         [$inst findITerm SCE] connect $scan_enable
         [$inst findITerm SCD] connect [$output getNet]
@@ -26,6 +27,8 @@ foreach inst [$block getInsts] {
         lappend plain [$inst getName]
     }
 }
+
+# Report the swap
 puts "scan: $scan scan flops, [llength $plain] plain flops left"
 if {[llength $plain]} {
     error "scan: no scan twin for [join [lrange $plain 0 9] {, }]"
