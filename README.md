@@ -115,6 +115,7 @@ the installed kit, and every other target depends on it.
 | `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, floorplan targets and TopMetal2 spacing | about 11 min |
 | `make test-signoff-own` | each own check fed a bad input, which it must refuse | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
+| `make worst-paths` | tables of the five worst setup and hold paths of each level's sign-off run, by mode, in `runs/` | 3 min |
 
 `build/` holds every result. It can be a link to a cache folder; each stage
 is redone when the content of its inputs changes.
