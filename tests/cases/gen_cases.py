@@ -44,6 +44,7 @@ class Case:
     searches: int = 1
     streams: list = field(default_factory=list)
     planted: list = None
+    table_length: int = 0
 
     def search_starts(self):
         """Capture starts of every search.
@@ -98,6 +99,19 @@ def near_carry(samples, reach=40):
     choice = np.argmax(fits, axis=1)
     rows = np.arange(len(i))
     return moved_i[rows, choice], moved_q[rows, choice]
+
+
+def circular_echo_uplink(rng, reference, echoes, noise_rms):
+    """Echo of a periodic reference, wrapped so that the uplink repeats with it."""
+    source = reference[0] + 1j * reference[1]
+    uplink = noise(rng, noise_rms, len(source))
+    for echo in echoes:
+        gain = echo.gain * np.exp(1j * echo.phase)
+        uplink += gain * (1 - abs(echo.fraction)) * np.roll(source, echo.delay)
+        if echo.fraction:
+            neighbour = echo.delay + (1 if echo.fraction > 0 else -1)
+            uplink += gain * abs(echo.fraction) * np.roll(source, neighbour)
+    return to_samples(uplink)
 
 
 def delayed(values, delay):
@@ -324,6 +338,36 @@ def check_workload_stable(case, length):
     print(f"  lags {lags} and rank order {order} hold for every capture start checked", flush=True)
 
 
+# Searches of the result link test, one capture every 6,144 samples (11,750 cycles), so that every
+# capture starts on the same phase of the 61.44 Msps valid pattern and takes the same number of cycles
+LINK_SEARCHES = 70
+LINK_SPACING = 6144
+
+# The stream table repeats every 13 x 512 samples, and 13 x 512 x NCO_FREQ is a whole number of turns,
+# so the hardware's wrapped table carries on the NCO phase exactly. Captures fall on 13 table offsets.
+LINK_TABLE = 13 * 512
+
+
+def link_case(rng):
+    case = Case("link", blocks=1, shift=1, nco_frequency=0x5C800000, velocity_factor=0xC28F,
+                trigger_offset=0, starts=[100 + LINK_SPACING * k for k in range(LINK_SEARCHES)],
+                searches=LINK_SEARCHES, table_length=LINK_TABLE)
+    if LINK_TABLE * case.nco_frequency % 2**32:
+        raise RuntimeError("link case: the NCO phase does not repeat with the stream table")
+    length = stream_length(case.starts)
+    copies = -(-length // LINK_TABLE)
+
+    # Gains close together, so that the rank order changes from one capture to the next
+    echoes = [Echo(31, 2.0, 0.7, 0.25), Echo(102, 2.1, -1.9, -0.3), Echo(177, 1.9, 2.6, 0.0), Echo(240, 2.05, -0.4, 0.4)]
+    case.planted = [echo.delay for echo in echoes]
+    for echo in echoes:
+        downlink = gaussian_downlink(rng, 7000, LINK_TABLE)
+        reference = model.reference_stream(*downlink, case.nco_frequency)
+        uplink = circular_echo_uplink(rng, reference, [echo], 500)
+        case.streams.append(tuple(np.tile(values, copies)[:length] for values in uplink + downlink))
+    return case
+
+
 # Rail counts
 
 def at_rail(values):
@@ -394,7 +438,7 @@ def write_case(case):
     write_lines(folder / "starts.hex", [f"{value:08x}" for value in case.starts])
     write_lines(folder / "expect.hex", [f"{value:016x}" for value in beats])
     write_lines(folder / "peaks.hex", [f"{value:08x}" for value in peaks])
-    write_lines(folder / "streams.hex", stream_lines(case.streams))
+    write_lines(folder / "streams.hex", stream_lines(case.streams)[:case.table_length or None])
 
     # Write full peak powers and the partitions' records only where every search has listed starts and so is exact
     if len(case.starts) == case.searches * case.blocks:
@@ -408,8 +452,14 @@ def write_case(case):
 
 
 def main():
-    builders = (basic_case, blocks3_case, edges_case, fullscale_case, workload_case, strong_case, shallow_case)
+    builders = (basic_case, blocks3_case, edges_case, fullscale_case, workload_case, strong_case, shallow_case,
+                link_case)
+
+    # Build only the cases named on the command line, if any; each keeps its own seed
+    chosen = sys.argv[1:]
     for index, build in enumerate(builders):
+        if chosen and build.__name__[:-5] not in chosen:
+            continue
         print(f"case {build.__name__[:-5]}", flush=True)
         write_case(build(np.random.default_rng([SEED, index])))
     print("done")
