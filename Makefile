@@ -49,9 +49,9 @@ BRANCH_CTS_INPUTS = flow/pim_branch/cts.mk flow/pim_branch/post_cts.tcl \
 BRANCH_ROUTE_INPUTS = flow/pim_branch/route.mk flow/pim_branch/global_route_report.tcl \
 	flow/pim_branch/corner_report.tcl
 BRANCH_FINAL_INPUTS = flow/pim_branch/final.mk flow/pim_branch/eco.tcl \
-	flow/pim_branch/eco_extract.tcl flow/pim_branch/extract.tcl flow/pim_branch/corner_report.tcl
-BRANCH_VIEWS_INPUTS = flow/pim_branch/views.sdc flow/pim_branch/views_timing.tcl flow/pim_branch/extract.tcl \
-	flow/pim_branch/views_layout.tcl flow/pim_branch/picture.py scripts/scan_trace.tcl
+	flow/pim_branch/eco_extract.tcl flow/common/extract.tcl flow/pim_branch/corner_report.tcl
+BRANCH_VIEWS_INPUTS = flow/common/views.sdc flow/common/views_timing.tcl flow/common/extract.tcl \
+	flow/common/abstract.tcl flow/pim_branch/views_layout.tcl flow/pim_branch/picture.py scripts/scan_trace.tcl
 
 $(STAMPS)/synth.inputs: FORCE | setup
 	$(call content_stamp,$(BRANCH_SYNTH_INPUTS))
@@ -129,7 +129,7 @@ BRANCH_VIEWS := $(BRANCH_WORK)/views
 define branch_views
 	@mkdir -p $(BRANCH_VIEWS)
 	for corner in slow typ fast; do \
-		$(BRANCH_FLOW) run RUN_SCRIPT=flow/pim_branch/views_timing.tcl RUN_LOG_NAME_STEM=views_$$corner \
+		$(BRANCH_FLOW) run RUN_SCRIPT=flow/common/views_timing.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			VIEWS_STAGE=$(1) VIEWS_CORNER=$$corner VIEWS_DIR=$(BRANCH_VIEWS); \
 	done
 	$(BRANCH_FLOW) run RUN_SCRIPT=flow/pim_branch/views_layout.tcl RUN_LOG_NAME_STEM=views_layout \
@@ -212,6 +212,7 @@ ci-flow: branch-gpl check-floorplan test-check-floorplan check-macros test-check
 help:
 	@echo "targets: setup branch-synth branch-gpl branch-place branch-cts branch-grt branch-route branch-final branch-views branch-views-early"
 	@echo "         check-macros test-check-macros check-floorplan test-check-floorplan ci-flow"
+	@echo "         handoff canceller-timing test-handoff"
 
 # Top level
 include flow/forestay_pim/top.mk
@@ -226,6 +227,9 @@ test:
 
 # Own sign-off checks
 include flow/signoff.mk
+
+# Hand-off views
+include flow/handoff.mk
 
 # Whole sign-off
 # Rebuilds both levels to GDS, runs the sign-off command on each level (the

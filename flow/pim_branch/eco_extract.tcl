@@ -1,5 +1,5 @@
 # Extraction ahead of the repair on the routed partition
 
-source flow/pim_branch/extract.tcl
+source flow/common/extract.tcl
 read_db $::env(RESULTS_DIR)/5_route.odb
 write_corner_spefs [file join $::env(OBJECTS_DIR) 5_route] $::env(CORNERS)

@@ -1,11 +1,12 @@
-# Timing view of pim_branch at one corner
+# Timing view of a hardened level at one corner
 
+set design $::env(DESIGN_NAME)
 set stage $::env(VIEWS_STAGE)
 set corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set routed [regexp {^[56]_} $stage]
 set tree_built [regexp {^[456]_} $stage]
-puts "views: $corner timing view from $stage"
+puts "views: $design $corner timing view from $stage"
 
 # Read this corner's libraries and the database
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -13,12 +14,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
 
-# Extract the routed partition, or estimate from placement
-# The extracted parasitics are kept beside the view for the top's flat timing.
+# Extract the routed level, or estimate from placement
+# The extracted parasitics are kept beside the view for flat timing and hand-off.
 if {$routed} {
-    source flow/pim_branch/extract.tcl
-    write_corner_spefs [file join $views pim_branch] [list $corner]
-    read_spef [file join $views pim_branch_$corner.spef]
+    source flow/common/extract.tcl
+    write_corner_spefs [file join $views $design] [list $corner]
+    read_spef [file join $views ${design}_$corner.spef]
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
@@ -26,18 +27,18 @@ if {$routed} {
 
 # Constrain, with the clock propagated once the tree exists
 set ::clock_tree_built $tree_built
-source flow/pim_branch/views.sdc
+source flow/common/views.sdc
 if {$tree_built} {
     set_propagated_clock [all_clocks]
 }
 
 # Write the view
-set path [file join $views pim_branch_$corner.lib]
-write_timing_model -library_name pim_branch_$corner -cell_name pim_branch $path
+set path [file join $views ${design}_$corner.lib]
+write_timing_model -library_name ${design}_$corner -cell_name $design $path
 
 # Zero the clock tree path of a view without a tree
 # write_timing_model gives it the propagated delay of the bare clock and gate
-# nets, tens of ns, which a top with ideal clocks would add to every arc.
+# nets, tens of ns, which a parent with ideal clocks would add to every arc.
 if {!$tree_built} {
     set file [open $path]
     set text [read $file]

@@ -1,0 +1,135 @@
+# Hand-off views of both levels
+
+# Read this after the top's fragment. The hand-off reads the routed databases,
+# their GDS and the whole sign-off runs, and rebuilds nothing of the flow. Each
+# level's files go to build/handoff/LEVEL and the session logs to
+# build/handoff_work/LEVEL.
+HANDOFF := build/handoff
+HANDOFF_WORK := build/handoff_work
+HANDOFF_LEVELS := pim_branch forestay_pim
+
+# Commit of the hand-off
+# The generated timing document itself does not count as a change.
+HANDOFF_COMMIT = $(shell git rev-parse HEAD)$(shell git status --porcelain -- . ':!doc/canceller_timing.rst' | grep -q . && echo ' with uncommitted changes')
+
+# One level's flow, reading its finished results
+# Logs, reports and objects go to the hand-off's work folder. The top reads the
+# partition's views from the hand-off, which are written from the same routed
+# database with the kit's Liberty.
+handoff_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=build/$(1) NUM_CORES=$(NUM_CORES) \
+	LOG_DIR=$(HANDOFF_WORK)/$(1)/logs REPORTS_DIR=$(HANDOFF_WORK)/$(1)/reports \
+	OBJECTS_DIR=$(HANDOFF_WORK)/$(1)/objects BRANCH_VIEWS=$(HANDOFF)/pim_branch
+
+# Views of one level
+# The sign-off run is checked first: it must be whole and of this database and
+# GDS. Each Liberty view is written in a session of its own with only its corner
+# loaded, as the partition's views are, and extracts the SPEF that it reads.
+.PHONY: handoff-pim_branch handoff-forestay_pim
+handoff-forestay_pim: handoff-pim_branch
+handoff-pim_branch handoff-forestay_pim: handoff-%: | setup
+	@echo "handoff: $*"
+	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
+	tclsh scripts/handoff/inputs.tcl $* $(HANDOFF)/$*
+	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
+	cp build/$*/results/ihp-sg13g2/$*/base/6_final.gds $(HANDOFF)/$*/$*.gds
+	for corner in slow typ fast; do \
+		$(call handoff_flow,$*) run RUN_SCRIPT=flow/common/views_timing.tcl RUN_LOG_NAME_STEM=timing_$$corner \
+			VIEWS_STAGE=6_final VIEWS_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/$*; \
+	done
+	$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/layout.tcl RUN_LOG_NAME_STEM=layout \
+		HANDOFF_DIR=$(HANDOFF)/$*
+	tclsh scripts/handoff/against_signoff.tcl $* $(HANDOFF)/$*
+	klayout -zz -r scripts/handoff/gds_check.py -rd gds=$(HANDOFF)/$*/$*.gds \
+		-rd netlist=$(HANDOFF)/$*/$*.v -rd top=$*
+	@echo "handoff: $* done"
+
+# Timing of the result link and pass-through for the canceller
+# Writes doc/canceller_timing.rst from the top's hand-off Liberty and checks it
+# against timing of the routed top on its extracted parasitics.
+CANCELLER_TIMING = $(call handoff_flow,forestay_pim) run RUN_SCRIPT=scripts/handoff/canceller_timing.tcl \
+	RUN_LOG_NAME_STEM=canceller_timing HANDOFF_DIR=$(HANDOFF)/forestay_pim \
+	CANCELLER_DOC=doc/canceller_timing.rst HANDOFF_COMMIT="$(HANDOFF_COMMIT)"
+
+.PHONY: canceller-timing
+canceller-timing: | setup
+	$(CANCELLER_TIMING)
+
+# Whole hand-off
+.PHONY: handoff
+handoff: handoff-pim_branch handoff-forestay_pim
+	$(CANCELLER_TIMING)
+	cp doc/canceller_timing.rst $(HANDOFF)/forestay_pim/
+	tclsh scripts/handoff/manifest.tcl $(HANDOFF) "$(HANDOFF_COMMIT)" $(HANDOFF_LEVELS)
+
+# Failures on bad inputs
+# Each test feeds a hand-off check a bad input and passes only when the check
+# fails with the expected message. They read a finished hand-off.
+HANDOFF_TESTS := $(HANDOFF_WORK)/tests
+define handoff_refuses
+	@cat $(HANDOFF_TESTS)/$(1).log
+	@grep -q "$(2)" $(HANDOFF_TESTS)/$(1).log || { \
+		echo "test-check-$(1): FAIL, the check failed for another reason"; exit 1; }
+	@echo "test-check-$(1): PASS, the check refused the bad input"
+endef
+
+# A sign-off report of another partition GDS
+.PHONY: test-check-handoff-inputs
+test-check-handoff-inputs:
+	@mkdir -p $(HANDOFF_TESTS)/old_run $(HANDOFF_TESTS)/inputs
+	sed -E 's#("build/pim_branch/results/ihp-sg13g2/pim_branch/base/6_final.gds": ")[0-9a-f]+#\1$(shell printf '0%.0s' $$(seq 64))#' \
+		build/signoff/pim_branch_full/report.json > $(HANDOFF_TESTS)/old_run/report.json
+	@! cmp -s build/signoff/pim_branch_full/report.json $(HANDOFF_TESTS)/old_run/report.json
+	@if SIGNOFF_RUN_PIM_BRANCH=$(HANDOFF_TESTS)/old_run tclsh scripts/handoff/inputs.tcl pim_branch \
+		$(HANDOFF_TESTS)/inputs > $(HANDOFF_TESTS)/handoff-inputs.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-inputs.log; echo "test-check-handoff-inputs: FAIL, the check passed an older GDS"; exit 1; fi
+	$(call handoff_refuses,handoff-inputs,is of an older build/pim_branch/results/ihp-sg13g2/pim_branch/base/6_final.gds)
+
+# The top's supply pins checked against the partition's layer
+.PHONY: test-check-handoff-abstract
+test-check-handoff-abstract:
+	@mkdir -p $(HANDOFF_TESTS)
+	@if $(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/abstract_wrong_layer.tcl \
+		> $(HANDOFF_TESTS)/handoff-abstract.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-abstract.log; echo "test-check-handoff-abstract: FAIL, the check passed the wrong layer"; exit 1; fi
+	$(call handoff_refuses,handoff-abstract,expected TopMetal1 alone)
+
+# A partition SPEF with one net's capacitance changed
+.PHONY: test-check-handoff-spef
+test-check-handoff-spef:
+	@mkdir -p $(HANDOFF_TESTS)/spef
+	cp $(HANDOFF)/pim_branch/pim_branch_*.spef $(HANDOFF)/pim_branch/pim_branch.v $(HANDOFF_TESTS)/spef/
+	sed -i -E '0,/^\*D_NET /s/^(\*D_NET \S+) \S+/\1 9.999/' $(HANDOFF_TESTS)/spef/pim_branch_slow.spef
+	@! cmp -s $(HANDOFF)/pim_branch/pim_branch_slow.spef $(HANDOFF_TESTS)/spef/pim_branch_slow.spef
+	@if tclsh scripts/handoff/against_signoff.tcl pim_branch $(HANDOFF_TESTS)/spef \
+		> $(HANDOFF_TESTS)/handoff-spef.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-spef.log; echo "test-check-handoff-spef: FAIL, the check passed a changed SPEF"; exit 1; fi
+	$(call handoff_refuses,handoff-spef,pim_branch_slow.spef differs from the sign-off extraction)
+
+# A partition GDS whose 256x32 macro was never merged
+.PHONY: test-check-handoff-gds
+test-check-handoff-gds:
+	@mkdir -p $(HANDOFF_TESTS)
+	klayout -zz -r tests/cases/empty_macro_gds.py -rd source=$(HANDOFF)/pim_branch/pim_branch.gds \
+		-rd target=$(HANDOFF_TESTS)/empty_macro.gds
+	@if klayout -zz -r scripts/handoff/gds_check.py -rd gds=$(HANDOFF_TESTS)/empty_macro.gds \
+		-rd netlist=$(HANDOFF)/pim_branch/pim_branch.v -rd top=pim_branch > $(HANDOFF_TESTS)/handoff-gds.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-gds.log; echo "test-check-handoff-gds: FAIL, the check passed an empty macro"; exit 1; fi
+	$(call handoff_refuses,handoff-gds,holds empty cells: RM_IHPSG13_1P_256x32_c2_bm_bist)
+
+# A top Liberty whose res_valid arc is 0.1 ns late
+.PHONY: test-check-canceller-timing
+test-check-canceller-timing:
+	@mkdir -p $(HANDOFF_TESTS)
+	tclsh tests/cases/late_res_valid.tcl $(HANDOFF)/forestay_pim $(HANDOFF_TESTS)/late_liberty
+	@if $(call handoff_flow,forestay_pim) run RUN_SCRIPT=scripts/handoff/canceller_timing.tcl \
+		RUN_LOG_NAME_STEM=test_canceller_timing HANDOFF_DIR=$(HANDOFF)/forestay_pim \
+		CANCELLER_LIBERTY_DIR=$(HANDOFF_TESTS)/late_liberty CANCELLER_DOC=$(HANDOFF_TESTS)/canceller_timing.rst \
+		HANDOFF_COMMIT="$(HANDOFF_COMMIT)" > $(HANDOFF_TESTS)/canceller-timing.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/canceller-timing.log; echo "test-check-canceller-timing: FAIL, the check passed a late arc"; exit 1; fi
+	$(call handoff_refuses,canceller-timing,res_valid latest at slow: Liberty)
+
+.PHONY: test-handoff
+test-handoff: test-check-handoff-inputs test-check-handoff-abstract test-check-handoff-spef \
+	test-check-handoff-gds test-check-canceller-timing
