@@ -236,12 +236,14 @@ include flow/handoff.mk
 # partition first, since the top's levels check reads its run), then the
 # project's own checks. Every step runs even when an earlier one fails, and
 # the target fails if any did. It takes hours, so CI does not run it.
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: branch-final branch-views top-final
 	@status=0; \
-	signoff run signoff/pim_branch.toml --out build/signoff/pim_branch_full -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/forestay_pim.toml --out build/signoff/forestay_pim_full -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pim_branch.toml --out build/signoff/pim_branch_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/forestay_pim.toml --out build/signoff/forestay_pim_full -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	exit $$status
 
