@@ -17,6 +17,14 @@ OWN_XPROP = tclsh scripts/signoff/xprop.tcl
 OWN_FLAT_STA = tclsh scripts/signoff/flat_sta.tcl
 OWN_TARGETS = $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/signoff/targets.tcl
 
+# Antenna ratios with the stricter deck at both levels, each level run even
+# when the other fails
+OWN_ANTENNA = status=0; \
+	for level in pim_branch forestay_pim; do \
+		tclsh scripts/signoff/antenna.tcl $$level || status=1; \
+	done; \
+	[ $$status -eq 0 ]
+
 .PHONY: check-scan-shift check-scan-shift-pim_branch check-scan-shift-forestay_pim
 check-scan-shift:
 	@$(OWN_SCAN_SHIFT)
@@ -33,6 +41,13 @@ check-flat-sta:
 
 check-targets:
 	$(OWN_TARGETS)
+
+.PHONY: check-antenna check-antenna-pim_branch check-antenna-forestay_pim
+check-antenna:
+	@$(OWN_ANTENNA)
+
+check-antenna-pim_branch check-antenna-forestay_pim: check-antenna-%:
+	tclsh scripts/signoff/antenna.tcl $*
 
 # All own checks
 # Every check runs even when an earlier one fails, and the last line sums up.
@@ -54,6 +69,8 @@ signoff-own:
 	$(call own_run,xprop,$(OWN_XPROP))
 	$(call own_run,flat-sta,$(OWN_FLAT_STA))
 	$(call own_run,targets,$(OWN_TARGETS))
+	$(call own_run,antenna-pim_branch,tclsh scripts/signoff/antenna.tcl pim_branch)
+	$(call own_run,antenna-forestay_pim,tclsh scripts/signoff/antenna.tcl forestay_pim)
 	@echo "signoff-own: $$(paste -sd, $(OWN_WORK)/summary.txt | sed 's/,/, /g')"
 	@! grep -q FAIL $(OWN_WORK)/summary.txt
 
@@ -127,8 +144,44 @@ test-check-tm2:
 		echo "test-check-tm2: FAIL, the check failed for another reason"; exit 1; }
 	@echo "test-check-tm2: PASS, the check refused the strap"
 
+# Three gates on metal plates: one at a ratio of 210, one at 400 with no
+# diffusion, and one at 400 on Metal1 with a drain that only Metal2 joins
+ANTENNA_PLATE := $(OWN_TESTS)/antenna/antenna_plate.gds
+$(ANTENNA_PLATE): tests/cases/antenna_plate.py
+	@mkdir -p $(@D)
+	klayout -b -r $< -rd gds=$@
+
+.PHONY: test-check-antenna
+test-check-antenna: $(ANTENNA_PLATE)
+	@if ANTENNA_GDS=$(ANTENNA_PLATE) ANTENNA_WORK=$(OWN_TESTS)/antenna \
+		tclsh scripts/signoff/antenna.tcl antenna_plate > $(OWN_TESTS)/antenna.log 2>&1; then \
+		cat $(OWN_TESTS)/antenna.log; echo "test-check-antenna: FAIL, the check passed a ratio of 400"; exit 1; fi
+	@cat $(OWN_TESTS)/antenna.log
+	@grep -q "^antenna: FAIL, antenna_plate: 2 of 3 locations over the limit, 1 between 200 and 220" $(OWN_TESTS)/antenna.log || { \
+		echo "test-check-antenna: FAIL, the check failed for another reason"; exit 1; }
+	@grep -q "^antenna: antenna_plate: over the limit: Ant.b_Metal1 400.0, Ant.b_Metal2 400.0, .* at (60.250, 0.250)" $(OWN_TESTS)/antenna.log || { \
+		echo "test-check-antenna: FAIL, the check missed the plate whose drain only Metal2 joins"; exit 1; }
+	@grep -q "^antenna: antenna_plate: ratio between 200 and 220, stands: Ant.b_Metal1 210.0" $(OWN_TESTS)/antenna.log || { \
+		echo "test-check-antenna: FAIL, the check did not list the ratio of 210 as standing"; exit 1; }
+	@echo "test-check-antenna: PASS, the check refused both ratios of 400 and let 210 stand"
+
+# A kit deck whose diode test no longer matches the strict deck's edit
+.PHONY: test-check-antenna-deck
+test-check-antenna-deck: $(ANTENNA_PLATE)
+	sed 's/area(d) > 0.16 ? 1 : 0/area(d) >= 0.16 ? 1 : 0/' \
+		$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc > $(OWN_TESTS)/antenna_changed.drc
+	@! cmp -s $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc $(OWN_TESTS)/antenna_changed.drc
+	@if ANTENNA_STOCK_DECK=$(OWN_TESTS)/antenna_changed.drc ANTENNA_GDS=$(ANTENNA_PLATE) ANTENNA_WORK=$(OWN_TESTS)/antenna_deck \
+		tclsh scripts/signoff/antenna.tcl antenna_plate > $(OWN_TESTS)/antenna_deck.log 2>&1; then \
+		cat $(OWN_TESTS)/antenna_deck.log; echo "test-check-antenna-deck: FAIL, the check ran a deck it could not edit"; exit 1; fi
+	@cat $(OWN_TESTS)/antenna_deck.log
+	@grep -q "^antenna: FAIL, the edit 's/area(d) > 0.16 ? 1 : 0/0/' changes nothing" $(OWN_TESTS)/antenna_deck.log || { \
+		echo "test-check-antenna-deck: FAIL, the check failed for another reason"; exit 1; }
+	@echo "test-check-antenna-deck: PASS, the check refused the changed deck"
+
 .PHONY: test-signoff-own
-test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets test-check-tm2
+test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets test-check-tm2 \
+	test-check-antenna test-check-antenna-deck
 
 # Worst paths of the sign-off runs, for the run records
 # Writes runs/pim_branch_worst_paths.rst and runs/forestay_pim_worst_paths.rst,
