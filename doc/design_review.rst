@@ -4,7 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work started.
 Each row gives a case that failed on the plan as first written, its
 severity, the fix now in the specification, and the test or run that covers
-it. Test names are runs of the top-level testbench (``+test=NAME``, and
+it. Rows R1 to R7 and S1 to S3 come from that review. Row S4 was found
+later, in sign-off timing after the move to the kit's current standard-cell
+Liberty. Test names are runs of the
+top-level testbench (``+test=NAME``, and
 ``+test=case +case=NAME`` written ``case=NAME``); run records are in
 ``runs/``.
 
@@ -120,3 +123,18 @@ it. Test names are runs of the top-level testbench (``+test=NAME``, and
        ``+case=blocks3 +branch=2``) withholds ``pk_ready`` for 1,500 cycles
        after a search and checks that no beat leaves until one grant brings
        the whole record
+   * - S4
+     - ``res_ready`` arrives 3.8 ns into the cycle and fanned out to every
+       data register of the result link, about 3.6 ns of buffers and gates
+       at the slow corner. The top's setup margin on those paths was
+       +0.089 ns with the standard-cell Liberty 0.1.3, and the slower
+       release 0.1.4 left +0.051 ns in flat timing of the same layout.
+     - medium
+     - ``res_ready`` loads one register. The link holds up to five beats,
+       shows the next one while the register says the head was taken, and
+       keeps a set that completes on a shown last beat only if that beat was
+       taken at the same edge (Forestay-PIM interface, Results).
+     - ``test=link``: every repeating ``res_ready`` pattern of period 1 to
+       4, random ready, ready low for about 14,750 cycles with 0, 2 and 3
+       beats taken, and both outcomes of a completion that meets a shown
+       last beat
