@@ -40,10 +40,11 @@ report_corners 5_2_route
 
 # Repair with a setup margin
 # Sign-off counts port budgets from the top's registers and flat timing from
-# every register of the block. After the balance the two references lie
-# within a few tens of picoseconds, and the margin covers that on the port
-# paths.
-set ::env(SETUP_SLACK_MARGIN) 0.1
+# every register of the block, and after the balance the two references lie
+# within a few tens of picoseconds. The full reroute below also moves the
+# worst paths: with a margin of 0.1 ns the repair left +0.100 ns and the
+# rerouted design -0.127 ns on the NCO lookup, so the margin is 0.25 ns.
+set ::env(SETUP_SLACK_MARGIN) 0.25
 
 # Repair slew to 10% inside the limit
 # Every signal net is routed again after the repair, which moved the slew of

@@ -11,10 +11,8 @@ module pim_nco (
 );
 
   logic [31:0] phase;
-  logic [9:0]  angle;
   logic        angle_valid;
   logic [1:0]  quadrant;
-  logic [7:0]  offset;
   logic [7:0]  sin_index;
   logic [7:0]  cos_index;
   logic [14:0] sin_value;
@@ -29,22 +27,20 @@ module pim_nco (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 32'd0;
-      angle <= 10'd0;
+      quadrant <= 2'd0;
+      sin_index <= 8'd0;
+      cos_index <= 8'd0;
       angle_valid <= 1'b0;
     end else begin
       angle_valid <= sample_valid;
       if (sample_valid) begin
         phase <= phase + frequency;
-        angle <= phase[31:22];
+        quadrant <= phase[31:30];
+        sin_index <= phase[30] ? ~phase[29:22] : phase[29:22];
+        cos_index <= phase[30] ? phase[29:22] : ~phase[29:22];
       end
     end
   end
-
-  // Fold the angle onto the quarter table
-  assign quadrant = angle[9:8];
-  assign offset = angle[7:0];
-  assign sin_index = quadrant[0] ? ~offset : offset;
-  assign cos_index = quadrant[0] ? offset : ~offset;
 
   pim_nco_table u_sin_table (
     .index (sin_index),
