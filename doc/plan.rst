@@ -38,12 +38,17 @@ from and signed off with. From here on an RTL change needs a reason from a
 sign-off report, a design review finding or a failing test, and the reason
 is given with the change.
 
-One change has been made since. The result link's ``res_ready`` fanned out
+Two changes have been made since, both for setup at the slow corner with
+the standard-cell Liberty 0.1.4. The result link's ``res_ready`` fanned out
 through about 3.6 ns of buffers and gates to every data register of the
 link, the top's worst setup path (+0.089 ns at the slow corner with the
 standard-cell Liberty 0.1.3, +0.051 ns in flat timing of the same layout
 with 0.1.4). The link now samples ``res_ready`` into one register, as
-described under Top ``forestay_pim``.
+described under Top ``forestay_pim``. The NCO's quarter-table lookup, from
+the angle register through the index fold and the table to the magnitude
+register, missed by 0.127 ns in the routed top. The fold now sits ahead of
+the register, which holds the quadrant and both table indices, so that each
+index bit drives one table. The NCO's latency and outputs are unchanged.
 
 Levels
 ------
