@@ -46,10 +46,11 @@ report_corners 5_2_route
 # rerouted design -0.127 ns on the NCO lookup, so the margin is 0.25 ns.
 set ::env(SETUP_SLACK_MARGIN) 0.25
 
-# Repair slew to 10% inside the limit
-# Every signal net is routed again after the repair, which moved the slew of
-# a few pins by 3% and put them over the 1 ns limit.
-set ::env(SLEW_MARGIN) 10
+# Repair slew to 20% inside the limit
+# Every signal net is routed again after the repair. That moved the slew of a
+# few pins by 3% at first, and by 17% on a 272 um net from an xnor2_1 in the
+# top band (1.055 ns against the 1 ns limit) once the margin was 10%.
+set ::env(SLEW_MARGIN) 20
 
 # Repair slew, capacitance, setup and hold on the extracted wires
 source $::env(FASTROUTE_TCL)
