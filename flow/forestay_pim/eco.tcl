@@ -3,7 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 source flow/forestay_pim/timing_report.tcl
-source flow/forestay_pim/buffer_chains.tcl
 
 # Time with the constraints as the tree step left them
 # They already count the port budgets from the registers' mean clock arrival,
@@ -59,13 +58,12 @@ global_route -start_incremental
 # Balance the top's registers against the partitions on the extracted tree
 # The delay cells go in inside the incremental session, so that their nets
 # get global routes.
+# Buffer chains are not stripped here, as they are before routing: removing
+# buffers inside the incremental session left routes without a pin
+# (GRT-0703), and the full reroute below takes the repaired netlist as it is.
 source flow/forestay_pim/clock_balance.tcl
 repair_design_helper
 repair_timing_helper -setup
-if {[strip_buffer_chains]} {
-    repair_timing_helper -setup
-    strip_buffer_chains
-}
 repair_timing_helper -hold
 
 # Give diodes to the partition nets that the repair split
@@ -81,26 +79,52 @@ check_placement -verbose
 # pins (DRT-1010, unsupported non-orthogonal wire), and with the other wires
 # kept it rerouted nets over them and left 270,000 markers. So every signal
 # wire is dropped, and the global routes, updated for the changed nets, lead
-# a full detailed route.
-global_route -end_incremental
-set block [ord::get_db_block]
-set dropped 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr dropped
-}
-puts "eco: wires of $dropped nets dropped"
-global_connect
-
-# Route and repair antennas
-set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt] -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 5} {
-    repair_antennas
+# a full detailed route, with antenna repair after it.
+proc route_afresh {} {
+    global_route -end_incremental
+    set block [ord::get_db_block]
+    set dropped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr dropped
+    }
+    puts "eco: wires of $dropped nets dropped"
+    global_connect
+    set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_3_eco_drc.rpt] -verbose 1]
     detailed_route {*}$route_args
-    incr rounds
+    set rounds 0
+    while {[check_antennas] && $rounds < 5} {
+        repair_antennas
+        detailed_route {*}$route_args
+        incr rounds
+    }
+}
+route_afresh
+
+# Repair once more on the new wires where a corner misses
+# The reroute moves the worst paths by up to about 0.25 ns, so the routed
+# design is extracted again, and a setup, hold or slew miss gets a second
+# repair and reroute from these wires.
+extract_corners 5_3_eco_first
+set figures [report_corners 5_3_eco_first]
+set missed [expr {[sta::max_slew_violation_count] > 0}]
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit after the reroute"
+dict for {corner values} $figures {
+    if {[dict get $values setup] < 0 || [dict get $values hold] < 0} {
+        set missed 1
+    }
+}
+if {$missed} {
+    puts "eco: a corner misses after the reroute, repairing again"
+    global_route -start_incremental
+    repair_design_helper
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+    place_partition_diodes
+    detailed_placement
+    check_placement -verbose
+    route_afresh
 }
 
 # Fill the rows
