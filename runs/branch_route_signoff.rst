@@ -69,3 +69,9 @@ stage and GDS about 2 min; sign-off 24.6 min.
 
 Not checked by these runs: the flow's own vectorless IR estimate (168 mW,
 2.65% on VDD) is not a sign-off figure and was not used.
+
+.. image:: pim_branch_routed.png
+   :width: 600
+
+The routed partition: arrays A and the accumulator in the north row, array B
+in the south row, the logic band between them.

@@ -102,12 +102,26 @@ proc route_afresh {} {
 }
 route_afresh
 
+# Fill the rows and write the routed database
+# The database is written before any extraction, because extract_parasitics
+# drops the routes' patches, which the Metal2 to Metal4 minimum area needs.
+proc fill_and_write {} {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+}
+fill_and_write
+
+# Report both corners on the new wires
+extract_corners 5_3_eco
+set figures [report_corners 5_3_eco]
+
 # Repair once more on the new wires where a corner misses
-# The reroute moves the worst paths by up to about 0.25 ns, so the routed
-# design is extracted again, and a setup, hold or slew miss gets a second
-# repair and reroute from these wires.
-extract_corners 5_3_eco_first
-set figures [report_corners 5_3_eco_first]
+# The reroute moves the worst paths by up to about 0.25 ns, so a setup, hold
+# or slew miss on the extracted wires gets a second repair and reroute from
+# them, and the database is written again.
 set missed [expr {[sta::max_slew_violation_count] > 0}]
 puts "eco: [sta::max_slew_violation_count] pins over the slew limit after the reroute"
 dict for {corner values} $figures {
@@ -117,6 +131,7 @@ dict for {corner values} $figures {
 }
 if {$missed} {
     puts "eco: a corner misses after the reroute, repairing again"
+    remove_fillers
     global_route -start_incremental
     repair_design_helper
     repair_timing_helper -setup
@@ -125,17 +140,7 @@ if {$missed} {
     detailed_placement
     check_placement -verbose
     route_afresh
+    fill_and_write
+    extract_corners 5_3_eco_second
+    report_corners 5_3_eco_second
 }
-
-# Fill the rows
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-# Write the routed database
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-
-# Report both corners on the new wires
-extract_corners 5_3_eco
-report_corners 5_3_eco
