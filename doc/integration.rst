@@ -8,12 +8,11 @@ from ``u_branch0`` in the north to ``u_branch3`` in the south, and the top's
 logic in a band along the north edge. It has one supply, VDD and VSS,
 which it takes from TopMetal2 straps across its whole width.
 
-The figures here come from the routed databases and sign-off runs of commit
-91e3d1d, which timed the cells with the flow platform's standard-cell
-Liberty release 0.1.3. The block is being closed again on the kit's current
-release 0.1.4, and its figures will change. Each figure from a run therefore
-stands in a table with a source column, whose keys are explained in Sources
-of the figures at the end.
+The figures here come from the sign-off of record, ``make signoff`` from a
+clean clone of commit ea17dbb, which times the cells with the kit's
+standard-cell Liberty release 0.1.4. Each figure from a run stands in a
+table with a source column, whose keys are explained in Sources of the
+figures at the end.
 
 Outline and pins
 ----------------
@@ -34,16 +33,16 @@ from the routed top.
      - source
    * - block outline
      - 1,450.56 x 4,751.46
-     - database 91e3d1d
+     - database ea17dbb
    * - core area
      - x 4.80 to 1,445.76, y 3.78 to 4,747.68
-     - database 91e3d1d
+     - database ea17dbb
    * - partition outline, four copies
      - 1,342.08 x 1,065.96
-     - database 91e3d1d
+     - database ea17dbb
    * - partitions' south-west corners, ``u_branch0`` to ``u_branch3``
      - (19.20, 3,239.46), (19.20, 2,165.94), (19.20, 1,092.42), (19.20, 18.90)
-     - database 91e3d1d
+     - database ea17dbb
 
 .. list-table::
    :header-rows: 1
@@ -59,31 +58,31 @@ from the routed top.
      - 265
      - Metal3
      - y 570.78 to 4,528.44 (``frame_sync`` northmost)
-     - database 91e3d1d
+     - database ea17dbb
    * - east
      - ``pt<b>_*``, ``res_valid``, ``res_ready``, ``res_data``
      - 198
      - Metal3
      - y 664.02 to 4,610.34
-     - database 91e3d1d
+     - database ea17dbb
    * - east
      - ``clk``, ``rst_n``
      - 2
      - Metal3
      - y 2,375.94 and 2,373.42
-     - database 91e3d1d
+     - database ea17dbb
    * - north
      - ``hclk``, ``hresetn`` and the AHB-Lite slave
      - 88
      - Metal2
      - x 516.48 to 934.08 (``hclk`` at 770.88)
-     - database 91e3d1d
+     - database ea17dbb
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 42
      - Metal2
      - x 1,244.16 to 1,440.96
-     - database 91e3d1d
+     - database ea17dbb
 
 Power
 -----
@@ -104,28 +103,28 @@ east edges, where each strap carries a pin shape 2 um long.
      - source
    * - straps per rail
      - 63
-     - database 91e3d1d
+     - database ea17dbb
    * - strap width
      - 8.0 um
-     - database 91e3d1d
+     - database ea17dbb
    * - space between the VSS and the VDD strap of a pair
      - 8.0 um
-     - database 91e3d1d
+     - database ea17dbb
    * - pitch of the pairs
      - 75.6 um
-     - database 91e3d1d
+     - database ea17dbb
    * - VSS straps, lower edge
      - y = 19.78 + 75.6 k um, k = 0 to 62
-     - database 91e3d1d
+     - database ea17dbb
    * - VDD straps, lower edge
      - y = 35.78 + 75.6 k um, k = 0 to 62
-     - database 91e3d1d
+     - database ea17dbb
    * - pin shapes per rail
      - 189 (each strap whole, and 2 um at each of its ends)
-     - database 91e3d1d
+     - database ea17dbb
    * - power at the testbench's sustained workload, whole block
-     - 163.5 mW, of which the four partitions 136.7 mW
-     - sign-off 91e3d1d
+     - 166.97 mW, of which the four partitions 139.39 mW (34.85 mW each)
+     - sign-off ea17dbb
 
 The specification allows a static drop of 3% per rail. Because the drops of
 the two levels add, the limit is shared as 2% inside a partition, from its
@@ -139,7 +138,7 @@ ideal supply, 189 shapes per rail at the top and 54 VSS and 51 VDD shapes on
 TopMetal1 at the partition. Each TopMetal2 strap was therefore held at the
 supply along its whole length, and the drop along a strap from the edges
 where you feed it is not in the measured figures. The last row below
-estimates it. It is not a run. It takes the workload power as 136 mA at
+estimates it. It is not a run. It takes the workload power as 139 mA at
 1.2 V shared evenly by the 63 straps, the technology's 0.0145 ohm per square
 for TopMetal2 and an even load along each strap fed at both ends.
 
@@ -154,28 +153,28 @@ for TopMetal2 and an even load along each strap fed at both ends.
    * - VDD
      - partition
      - 2%
-     - 0.091% (1.09 mV)
-     - sign-off 91e3d1d
+     - 0.101% (1.22 mV)
+     - sign-off ea17dbb
    * - VSS
      - partition
      - 2%
-     - 0.092% (1.10 mV)
-     - sign-off 91e3d1d
+     - 0.095% (1.14 mV)
+     - sign-off ea17dbb
    * - VDD
      - top
      - 1%
-     - 0.115% (1.37 mV)
-     - sign-off 91e3d1d
+     - 0.112% (1.35 mV)
+     - sign-off ea17dbb
    * - VSS
      - top
      - 1%
-     - 0.102% (1.23 mV)
-     - sign-off 91e3d1d
+     - 0.095% (1.14 mV)
+     - sign-off ea17dbb
    * - each, along a strap fed at both edges
      - top
      - 
      - about 0.06% (0.7 mV), estimate
-     - database 91e3d1d and sign-off 91e3d1d
+     - database ea17dbb and sign-off ea17dbb
 
 Clocks
 ------
@@ -186,7 +185,7 @@ top band. ``hclk`` (50 MHz, 20 ns) enters on the north edge and clocks only
 the AHB slave and its half of the register crossing. The two clocks are
 asynchronous, and the block needs no relation between them.
 
-The block's port budgets count from the mean clock arrival at its
+The block's port budgets count from the mean clock arrival at the top's
 registers, not from the clock pins. You should use the mean arrivals below
 as the block's insertion delays, so that the registers on your side of each
 interface clock together with the block's registers.
@@ -199,34 +198,37 @@ interface clock together with the block's registers.
      - typical
      - fast
      - source
-   * - ``clk``, mean arrival at the block's registers
-     - 3.023
-     - 1.962
-     - 1.373
-     - sign-off 91e3d1d
-   * - ``hclk``, mean arrival at the block's registers
-     - 0.677
-     - 0.432
-     - 0.298
-     - sign-off 91e3d1d
+   * - ``clk``, mean arrival at the top's registers
+     - 3.095
+     - 1.998
+     - 1.395
+     - sign-off ea17dbb
+   * - ``hclk``, mean arrival at the top's registers
+     - 0.665
+     - 0.423
+     - 0.291
+     - sign-off ea17dbb
    * - ``clk``, largest distance of a port register from the mean
-     - 0.040
+     - 0.034
      - 0.031
-     - 0.027
-     - sign-off 91e3d1d
+     - 0.028
+     - sign-off ea17dbb
    * - ``hclk``, largest distance of a port register from the mean
-     - 0.025
-     - 0.017
-     - 0.012
-     - sign-off 91e3d1d
+     - 0.027
+     - 0.016
+     - 0.010
+     - sign-off ea17dbb
 
 The top's own registers and the partitions' registers share one mean. The
 tree builder balanced them on placement estimates, and on extracted wires
-the top's registers clocked about 0.65 ns ahead of the partitions'. The
+the top's registers clocked about 0.7 ns ahead of the partitions'. The
 top's ECO measures both means on extracted wires at the slow corner and puts
-a delay cell ahead of the top's register tree (Forestay-PIM plan, Clocks and
-resets, and Top: timing closure and sign-off, Clock balance). Flat timing
-across the hierarchy was then met in both modes at all three corners.
+delay cells ahead of the top's register tree until the two lie within a few
+tens of picoseconds (Forestay-PIM plan, Clocks and resets, and Top: timing
+closure and sign-off, Clock balance). The ECO measures before the new cells'
+wires are routed, and on the finished layout sign-off reads the top's mean
+as 3.095 ns (table above). The project's own checks then time the whole
+hierarchy flat in both modes at all three corners.
 
 .. list-table::
    :header-rows: 1
@@ -235,23 +237,24 @@ across the hierarchy was then met in both modes at all three corners.
      - before the balance
      - after the balance
      - source
-   * - mean arrival at the partitions' registers (ns), with 1.882 ns of
+   * - mean arrival at the partitions' registers (ns), with 1.903 ns of
        insertion in the partition's timing view
-     - 3.006
-     - 3.006
-     - ECO 91e3d1d
+     - 3.040
+     - 3.040
+     - ECO ea17dbb
    * - mean arrival at the top's registers (ns)
-     - 2.351
-     - 3.020
-     - ECO 91e3d1d
-   * - delay cell ahead of the top's register tree
+     - 2.328
+     - 3.085
+     - ECO ea17dbb
+   * - delay cells ahead of the top's register tree
      - none
-     - ``balance_03924`` (sg13g2_dlygate4sd3_1)
-     - ECO 91e3d1d
+     - ``balance_04178`` (sg13g2_dlygate4sd3_1) and ``balance_14179``
+       (sg13g2_buf_2)
+     - ECO ea17dbb
    * - flat timing, worst setup and hold over modes and corners (ns)
-     - -0.449 and +0.020 (commit adabc86)
-     - +0.132 and +0.047
-     - own checks 91e3d1d
+     - -0.449 and +0.020 (commit adabc86, Liberty 0.1.3)
+     - +0.026 and +0.025
+     - own checks, sign-off of record
 
 Resets
 ------
@@ -308,27 +311,28 @@ then carries no information.
      - ``clk``
      - 468, 468, 468, 467 in each partition
      - the partitions' flops
-     - database 91e3d1d
+     - database ea17dbb
    * - 16 to 18
      - ``clk``
-     - 812, 811, 812
+     - 838, 837, 838
      - the top's ``clk`` flops
-     - database 91e3d1d
+     - database ea17dbb
    * - 19
      - ``hclk``
      - 87
      - the top's ``hclk`` flops
-     - database 91e3d1d
+     - database ea17dbb
 
-The scan shift simulation of the final netlists shifted each chain through
-in exactly its length with no unknown value (own checks 91e3d1d).
+The project's scan shift simulation of the final netlists must shift each
+chain through in exactly its length with no unknown value. It did so for
+all 4 + 20 chains in the own checks of the sign-off of record.
 
 Port budgets
 ------------
 
 The block was closed to the budgets below, which are the specification's
 limits, in the functional mode. Delays count from the mean clock arrival at
-the block's registers, as described in Clocks.
+the top's registers, as described in Clocks.
 
 .. list-table::
    :header-rows: 1
@@ -394,17 +398,23 @@ strongly and buffer your long wires close to its output pins.
      - value
      - source
    * - worst setup slack, slow corner
-     - +0.089 ns, ``res_ready`` to the result link's data registers
-     - sign-off 91e3d1d
+     - +0.026 ns, ``u_combiner.u_interp.above_q[0]`` to
+       ``u_combiner.u_interp.neighbour_sum[5]``
+     - sign-off ea17dbb
+   * - worst setup slack of an output port, slow corner
+     - +0.480 ns, ``u_result_link.taken`` to ``res_valid``
+     - sign-off ea17dbb
    * - worst hold slack, fast corner
-     - +0.111 ns
-     - sign-off 91e3d1d
+     - +0.091 ns
+     - sign-off ea17dbb
    * - pins over 1 ns slew, 300 fF or a fanout of 8
      - 0
-     - sign-off 91e3d1d
+     - sign-off ea17dbb
 
-The ``res_ready`` paths have the least margin, so your side of the result
-link must keep to its 3.8 ns budget.
+The result link samples ``res_ready`` into one register at the pin
+(Forestay-PIM interface, Results), so that input has 2.68 ns of setup
+slack at the slow corner. Of the port paths ``res_valid`` has the least
+margin, so your side of the result link must keep to its 3.8 ns budget.
 
 Routing over the block
 ----------------------
@@ -439,24 +449,15 @@ What was not checked
 The following were not run or not modelled, and the figures named here are
 estimates:
 
-* Timing with the kit's standard-cell Liberty release 0.1.4. With it the
-  partition's setup slack at the slow corner reads -0.231 ns, and the
-  top was not timed with it. The re-closure on 0.1.4 will replace each
-  figure from a run in this guide.
 * Your real feed points. Static drop was analysed with each pin shape held
   at the ideal supply, the drop along the TopMetal2 straps is the estimate
   given in Power, and no dynamic drop was analysed.
-* The stricter antenna deck, which counts only diodes as protection, on
-  either level's GDS.
 * Hold at the fast corner pairs the cells' Liberty at -40 C with the SRAM
   macros' Liberty at -55 C, the coldest that the kit gives for them.
 * Timing of the scan capture cycle with ``test_mode`` at 1, and test
   patterns. Only the functional and shift modes are constrained.
 * Spacing, density and halo between the block and your layout. DRC and LVS
-  passed on the block alone.
-* A ``make signoff`` from a clean clone of commit 91e3d1d. The last clean
-  rebuild was of commit adabc86, and the top was then rebuilt from its ECO
-  stage on.
+  were run on the block alone.
 * Power at any activity other than the testbench's sustained workload.
 
 Rebuilding the views
@@ -475,11 +476,11 @@ macro from the installed kit, and the other targets depend on it.
    * - ``make signoff``
      - rebuilds both levels to GDS, runs the sign-off command on each level
        and then the project's own checks
-     - about 2.5 h (151 min for commit adabc86)
+     - about 3 h
    * - ``make handoff``
      - writes the views below for both levels into
        ``build/handoff/<level>/``
-     - 
+     - about 4 min
    * - ``make pin-order``
      - writes Forestay-PIM canceller pin order from the routed top
      - seconds
@@ -509,20 +510,25 @@ these views of ``forestay_pim`` and of ``pim_branch``:
 Sources of the figures
 ----------------------
 
+Every figure from a run in this guide comes from the sign-off of record,
+``make signoff`` from a clean clone of commit ea17dbb with the kit's
+standard-cell Liberty 0.1.4 (Whole sign-off from a clean clone). The keys
+name its steps.
+
 .. list-table::
    :header-rows: 1
 
    * - key
      - run
-   * - database 91e3d1d
-     - the routed top of commit 91e3d1d and the partition's routed layout
-       of commit 5cee4be, which the sign-off of commit 91e3d1d judged
-   * - sign-off 91e3d1d
-     - the whole sign-off runs of both levels on commit 91e3d1d, whose
-       figures are recorded in the project's table of sign-off figures and
-       in Top: timing closure and sign-off
-   * - ECO 91e3d1d
-     - the top's ECO stage of commit 91e3d1d (Top: timing closure and
-       sign-off, Clock balance)
-   * - own checks 91e3d1d
-     - ``make signoff-own`` after the sign-off of commit 91e3d1d
+   * - database ea17dbb
+     - the routed databases of both levels that this ``make signoff``
+       built, and which its sign-off runs judged
+   * - sign-off ea17dbb
+     - the whole sign-off runs of both levels in this ``make signoff``,
+       whose figures are recorded in the project's table of sign-off
+       figures and in Closure on the kit's standard-cell Liberty 0.1.4
+   * - ECO ea17dbb
+     - the top's ECO stage in this ``make signoff`` (Top: timing closure
+       and sign-off, Clock balance)
+   * - own checks ea17dbb
+     - ``make signoff-own``, the last step of this ``make signoff``

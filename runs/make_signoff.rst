@@ -1,6 +1,146 @@
 Whole sign-off from a clean clone
 =================================
 
+Sign-off of record, release 1.0
+-------------------------------
+
+Runs, in a fresh clone of commit ea17dbb with an empty ``build/`` folder, on
+this machine (15 cores, 48 GB), with the flow pinned at 4 threads (8 for
+detailed routing and the ECO):
+
+1. ``make signoff SIGNOFF_FLAGS="--record --release" SIGNOFF_JOBS=12`` built
+   both levels to GDS, from 06:02:13 to 07:40:51 (98.6 min). The sign-off
+   command then refused the two flags together at both levels ("CI and
+   releases compare figures with the record; write it in a run of your
+   own"), and the own checks that read a whole sign-off run (flat timing,
+   floorplan targets) failed for want of one. The run was stopped at 07:56,
+   in the antenna check. A ``make test`` in another clone shared the machine
+   from 06:13 to 06:40.
+2. ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` in the same
+   clone, from 07:56:38. Every layout stage was up to date by the content
+   stamps of its inputs, so it ran the sign-off command whole at both levels
+   with the release bars, then every own check.
+3. ``make handoff``, ``make worst-paths``, ``make pin-order`` and
+   ``make pictures`` in the same clone.
+
+With ``--release`` the command's record check compares each level's
+figures with runs/signoff.csv as committed at ea17dbb. That file holds the
+figures that ``--record`` wrote in the whole sign-off runs of an earlier
+clean clone of commit d05c333, whose own checks were cut short by a restart
+of the machine. Commit ea17dbb differs from d05c333 only in that file and in
+the two layout pictures.
+
+Wall time of ``make signoff``: 175.9 min, that is 98.6 min of layout in
+the first invocation and 77.3 min for the second, whose sign-off runs and
+own checks make up the whole result. The first invocation's refused
+sign-off and stopped own checks took another 15.8 min. The hand-off and the
+records after it took 8.6 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end (clock time)
+     - minutes
+   * - partition to GDS (first invocation, from 06:02:13)
+     - 06:34:59
+     - 32.8
+   * - top to GDS, with its ECO
+     - 07:40:51
+     - 65.9
+   * - sign-off refused, own checks stopped (not counted)
+     - 07:56:27
+     - 15.6
+   * - ``signoff run`` ``pim_branch`` with ``--release`` (second invocation, from 07:56:38)
+     - 08:12:54
+     - 16.3
+   * - ``signoff run`` ``forestay_pim`` with ``--release``
+     - 08:28:48
+     - 15.9
+   * - own checks: scan shift at both levels, four-state reset simulation
+     - 08:35:29
+     - 6.7
+   * - own check: flat timing
+     - 08:42:21
+     - 6.9
+   * - own check: floorplan targets and TopMetal2 spacing
+     - 08:42:25
+     - 0.1
+   * - own check: stricter antenna deck, partition GDS
+     - 08:52:31
+     - 10.1
+   * - own check: stricter antenna deck, top GDS
+     - 09:13:56
+     - 21.4
+   * - ``make handoff``
+     - 09:18:05
+     - 4.1
+   * - ``make worst-paths``
+     - 09:21:58
+     - 3.9
+   * - ``make pin-order``, ``make pictures``
+     - 09:22:31
+     - 0.6
+
+.. code-block:: text
+
+   first invocation, at both levels:
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+   second invocation:
+   figures: bench_block_cycles=9056 bench_passthrough_cycles=3 synth_cells=31907 die_area_um2=1.4306e+06 core_area_um2=1.3582e+06 cell_area_um2=4.1118e+05 wire_length_um=1.1128e+06 power_mw=34.847 period_ns=8.51 setup_slack_ns=0.30992 hold_slack_ns=0.025455 timed_endpoints=8534 exceptions=5 excepted_endpoints=0
+   SIGNOFF PASS pim_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   figures: bench_block_cycles=9056 bench_passthrough_cycles=3 synth_cells=17170 die_area_um2=6.8923e+06 core_area_um2=6.8358e+06 cell_area_um2=3.5437e+05 wire_length_um=1.8735e+06 power_mw=166.97 period_ns=8.51 setup_slack_ns=0.025953 hold_slack_ns=0.090939 timed_endpoints=16921 exceptions=20 excepted_endpoints=5408 max_delays_ns=28.51
+   SIGNOFF PASS forestay_pim: 31 passed; not applicable: frozen, rebuilt, faults
+   scan-shift: PASS, pim_branch, 4 chains shifted through in exactly their lengths, no X
+   scan-shift: PASS, forestay_pim, 20 chains shifted through in exactly their lengths, no X
+   xprop: PASS, no control output of forestay_pim is X or Z after reset or in traffic
+   flat-sta: PASS, every mode and corner meets setup and hold flat
+   targets: PASS, utilization, channels, aspect, IR-drop split and TopMetal2 spacing
+   antenna: PASS, pim_branch: 2 antenna ratios between 200 and 220 stand, none over
+   antenna: PASS, forestay_pim: 2 antenna ratios between 200 and 220 stand, none over
+   signoff-own: scan-shift PASS, xprop PASS, flat-sta PASS, targets PASS, antenna-pim_branch PASS, antenna-forestay_pim PASS
+
+Both levels passed every check with the release bars, and the record check
+found every figure within 2% of runs/signoff.csv: each figure above equals
+the committed one to the digits that the file holds, so ``--record`` was
+not run again. The layout repeated the earlier clean run of d05c333 stage
+for stage: the top read -0.403 ns at global routing, +0.101 ns and
+-0.075 ns (fast hold) after detailed routing, placed the same two clock
+balance cells and ended its ECO at +0.026 ns setup and +0.091 ns hold.
+
+Flat timing over the whole hierarchy, from the sign-off runs' netlists and
+parasitics:
+
+.. code-block:: text
+
+   func   slow_1p08V_125C  setup  WNS    0.026 ns  TNS     0.000 ns
+   func   slow_1p08V_125C  hold   WNS    0.120 ns  TNS     0.000 ns
+   shift  slow_1p08V_125C  setup  WNS    6.957 ns  TNS     0.000 ns
+   shift  slow_1p08V_125C  hold   WNS    0.120 ns  TNS     0.000 ns
+   func   fast_1p32V_m40C  setup  WNS    2.887 ns  TNS     0.000 ns
+   func   fast_1p32V_m40C  hold   WNS    0.025 ns  TNS     0.000 ns
+   shift  fast_1p32V_m40C  setup  WNS    7.947 ns  TNS     0.000 ns
+   shift  fast_1p32V_m40C  hold   WNS    0.025 ns  TNS     0.000 ns
+
+The stricter antenna deck found the same two gates in both GDS, inside the
+partition at (221.190, 887.817) and (221.190, 889.630) um, each at a ratio
+of 217.7 on Metal3 and above; no net of the top's own logic is over 200.
+Up to 220 may stand against the limit of 200, so both stand.
+
+``make handoff`` wrote 14 files for ``pim_branch`` and 15 for
+``forestay_pim`` and listed them in ``build/handoff/MANIFEST`` with
+commit ea17dbb. Its canceller timing check found the hand-off Liberty and
+the routed top within 0.0008 ns. ``make pin-order`` found all 198 canceller
+ports on Metal3 on the east edge, in the same places as before; of
+Forestay-PIM canceller pin order only the database's hash changed. The worst-path
+records (pim_branch worst paths at sign-off, forestay_pim worst paths at
+sign-off) and the page Canceller timing were written by this run, and the
+layout pictures equal the committed ones.
+
+Earlier run, commit adabc86
+---------------------------
+
 Run: ``make signoff`` in a fresh clone of commit adabc86 with an empty
 ``build/`` folder, on this machine (15 cores, 48 GB), with the default
 thread counts (4 for the flow, 8 for detailed routing and for each sign-off

@@ -133,3 +133,12 @@ in mid-search exposes failed at once.
 
 The command's own proof cuts out the macros and so compares their idle pins,
 which is why it does not set these aside.
+
+The whole sign-off runs of the sign-off of record (``make signoff`` with
+``--release`` from a clean clone of commit ea17dbb, after the result link's
+ready register and the NCO's index register) drew 27 of 30 and 16 of 20 at
+both levels. At the top the survivors are the three over all modules and the
+four control mutants given above for the routed top's draw. At the partition
+they are the six listed just above and ``u_peak_out.ready_q``, which the
+partition's own bench catches but a release does not count. No mutant of the
+result link or the NCO survived.

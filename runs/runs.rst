@@ -108,3 +108,83 @@ both corners. A dash means the stage does not give the figure.
      - 0
      - 340,684 own cells (20,206 placed)
      - top_closure.rst
+   * - pim_branch
+     - f35773a, Liberty 0.1.4, sign-off
+     - GDS, sign-off
+     - +0.310
+     - 0.000
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 411,179 (30,938 placed)
+     - kit_liberty.rst
+   * - forestay_pim
+     - 91e3d1d layout timed with 0.1.4
+     - sign-off timing only
+     - -0.037
+     - -
+     - +0.091 (fast)
+     - -
+     - -
+     - as 91e3d1d
+     - kit_liberty.rst
+   * - forestay_pim
+     - 1ef15b6, ready register, 0.1.4
+     - GDS, sign-off
+     - -0.127
+     - -0.264
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 355,617 (NCO lookup, 2 slew pins)
+     - kit_liberty.rst
+   * - forestay_pim
+     - 3eaeb15, NCO index register
+     - global route
+     - -0.403
+     - -0.734
+     - +0.054 (fast)
+     - 0
+     - -
+     - - (route gate)
+     - kit_liberty.rst
+   * - forestay_pim
+     - 7f89829, gate at -0.5 ns
+     - ECO, stopped
+     - +0.101 (routed)
+     - 0.000
+     - -0.075 (fast)
+     - 0
+     - -
+     - - (GRT-0703)
+     - kit_liberty.rst
+   * - forestay_pim
+     - e3e4d92, ECO second check
+     - GDS, sign-off
+     - +0.026
+     - 0.000
+     - +0.091 (fast)
+     - 0
+     - 20,568 (minimum area)
+     - 354,369 (21,186 placed)
+     - kit_liberty.rst
+   * - pim_branch
+     - ea17dbb, clean ``make signoff``, release bars
+     - GDS, sign-off
+     - +0.310
+     - 0.000
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 411,179 (30,938 placed)
+     - make_signoff.rst
+   * - forestay_pim
+     - ea17dbb, clean ``make signoff``, release bars
+     - GDS, sign-off
+     - +0.026
+     - 0.000
+     - +0.091 (fast)
+     - 0
+     - 0
+     - 354,369 (21,186 placed)
+     - make_signoff.rst

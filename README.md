@@ -17,86 +17,99 @@ top, `forestay_pim`, holding four copies of one hardened partition,
 RM_IHPSG13_1P_256x32 macro: 20 macros in all, none of the withdrawn 512x64
 shape.
 
-![pim_branch, routed](runs/pim_branch_routed.png)
+<img src="runs/forestay_pim_routed.png" alt="forestay_pim, routed" width="160">
 
-*The routed partition: arrays A and the accumulator in the north row, array
-B in the south row, the logic band between them.*
+*The routed block, 1,450.56 x 4,751.46 um: the top band along the north
+edge, the four partitions below it, the east channel with the clock trunk
+and control wires.*
 
 ## Status
 
-**Signed off at both levels.** The partition `pim_branch` and the top
-`forestay_pim` each have a SIGNOFF PASS from a whole `signoff run` on their
-routed databases, and the project's own checks pass. Figures come from
-commit 91e3d1d and the runs recorded in `runs/`: the partition's
-layout from commit 5cee4be, the top's from the ECO with the clock balance
-(runs/top_closure.rst, sign-off of commit 91e3d1d). RTL freeze is declared at commit d9f0fd1
+**Release 1.0, signed off at both levels on the kit's standard-cell Liberty
+0.1.4.** Release 1.0 is the commit that carries this README. Its figures
+come from the sign-off of record, `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit ea17dbb with an empty `build/` folder, followed
+by `make handoff` in the same clone (run record Whole sign-off from a clean
+clone). It gave SIGNOFF PASS with the release bars for `pim_branch` (30
+checks) and for `forestay_pim` (31 checks), every own check passed, and the
+hand-off built every view of both levels. The release commit differs from
+ea17dbb only in this README, in doc/ and in runs/, and the generated pages
+in doc/ were written by that run. The move to Liberty 0.1.4 and what it
+took are in the run record Closure on the kit's standard-cell Liberty
+0.1.4. RTL freeze was declared at commit d9f0fd1, and two RTL changes
+since, each for a setup path of the routed top, are listed in the plan
 (Forestay-PIM plan, RTL freeze).
-
-`make signoff` from a clean clone of commit adabc86 (runs/make_signoff.rst)
-rebuilt both levels to their recorded figures and passed both sign-off runs
-in 151 min 47 s. Its flat timing failed by 0.449 ns on the `res_ready` port
-paths, which led to the clock balance in the top's ECO. The top was then
-rebuilt from its ECO stage on, both levels' whole sign-off runs were
-repeated on commit 91e3d1d, and `make signoff-own` passed on them. A
-`make signoff` from a clean clone of commit 91e3d1d has not been run.
-`make test` passed on a clean clone of commit 91e3d1d with "9 passed, 0
-failed" in 18 minutes.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | block time, trigger to last accumulator write | 9,500 cycles | 9,056 | bench `test=workload` |
 | pass-through latency, equal on all branches | 5 cycles | 3, equal | bench `test=workload` |
-| setup at 8.51 ns, slow corner, partition / top | 0 ns | +0.361 / +0.089 | runs/branch_route_signoff.rst, runs/top_closure.rst |
-| hold, every corner, partition / top | 0 ns | +0.047 / +0.111 | same |
-| slew, capacitance, fanout | 1 ns, 300 fF, 8 | 0 pins over at both levels | same |
-| DRC markers, partition / top | 0 | 0 / 0 | same |
-| LVS, partition / top | clean | clean / clean | same |
-| static IR drop, partition / top | 2% / 1% | 0.09% / 0.115% | same |
-| partition cells (estimate 18,000) | 36,000 | 31,905 after synthesis | runs/branch_first_synthesis.rst |
-| top's own cells (estimate 15,000) | 30,000 | 16,284 after synthesis (14,943 logic) | runs/top_place.rst |
-| cells at all levels, logic only (estimate 87,000) | | 114,835 | top sign-off |
-| partition utilization at start | 53% | 53.6% | `make check-targets` |
-| channels between partitions | 30 um | 7.56 um | `make check-targets` |
-| outline, partition / block | | 1,342.08 x 1,065.96 um / 1,450.56 x 4,751.46 um | top sign-off |
+| setup at 8.51 ns, slow corner, partition / top | 0 ns | +0.310 / +0.026 | sign-off of record |
+| hold, every corner, partition / top | 0 ns | +0.025 / +0.091 (fast) | sign-off of record |
+| slew, capacitance, fanout | 1 ns, 300 fF, 8 | 0 pins over at both levels | sign-off of record |
+| DRC markers, partition / top | 0 | 0 / 0 | sign-off of record |
+| LVS, partition / top | clean | clean / clean | sign-off of record |
+| static IR drop, partition / top | 2% / 1% | 0.101% / 0.112% | sign-off of record |
+| antenna ratio with the stricter deck, partition / top | 200 (up to 220 may stand) | 217.7 at two gates of the partition, which stand / the same two in the top's GDS, no net of the top's own over 200 | sign-off of record, own check `make check-antenna` |
+| flat timing across the hierarchy | 0 ns | +0.026 setup / +0.025 hold, both modes and corners | sign-off of record, own check `make check-flat-sta` |
+| scan shift through every chain | | 4 + 20 chains shift through in their lengths, no X | sign-off of record, own check `make check-scan-shift` |
+| partition cells (estimate 18,000) | 36,000 | 31,907 after synthesis | sign-off of record |
+| top's own cells (estimate 15,000) | 30,000 | 17,170 after synthesis (15,638 logic) | sign-off of record |
+| cells at all levels, logic only (estimate 87,000) | | 115,546 | sign-off of record |
+| partition utilization at start | 53% | 53.6% | sign-off of record, own check `make check-targets` |
+| channels between partitions | 30 um | 7.56 um | sign-off of record, own check `make check-targets` |
+| outline, partition / block | 1,431,000 / 6,893,000 um² | 1,342.08 x 1,065.96 um / 1,450.56 x 4,751.46 um | sign-off of record |
 | macros of the withdrawn shape | 0 | 0 in every netlist | `make check-macros` |
-| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 / 16 | top sign-off |
-| mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 / 16 (27 / 16 without the partition bench) | partition sign-off |
-| line and branch coverage | 90% | 99.4% / 99.2% at the top | top sign-off |
-| scan shift through every chain | | 4 + 20 chains pass | `make check-scan-shift` |
-| flat timing across the hierarchy | 0 ns | +0.132 setup, +0.047 hold | `make check-flat-sta` |
-| power at the workload, whole block | | 163.5 mW | top sign-off |
+| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 / 16 | sign-off of record |
+| mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 27 / 16 (the partition's own bench, which a release does not count, catches one more) | sign-off of record |
+| line and branch coverage, top | 90% | 99.4% / 99.2% | sign-off of record |
+| power at the workload, whole block | | 167.0 mW | sign-off of record |
 
 What is closed: the specification and review table, the bit-exact
-reference model, the RTL of both levels (frozen), the self-checking
-testbenches (12 runs at the top, 2 more of the partition alone), both
-levels routed to GDS and signed off, the project's own checks, and a
-whole `make signoff` from a clean clone with its wall time.
+reference model, the RTL of both levels, the self-checking testbenches (12
+runs at the top, 2 more of the partition alone), both levels routed to GDS
+and signed off on the kit's current Liberty, the project's own checks, the
+hand-off views (`make handoff`), the canceller's pin order and timing page,
+and the integration notes (Forestay-PIM integration notes).
 
 What is open or weak:
 
+* The top's setup margin is thin: +0.026 ns at the slow corner, on
+  `u_interp.above_q[0]` to `neighbour_sum[5]` (forestay_pim worst paths at
+  sign-off).
+  The ECO reroutes every net after its repair, which moves the worst path
+  by up to about 0.25 ns from one run to the next.
+* The partition's hold margin at the fast corner is +0.025 ns, at an SRAM
+  data input.
 * The cell count at all levels is about a third over the plan's estimate of
-  87,000, because each partition holds 24,973 logic cells against 18,000
+  87,000, because each partition holds 24,977 logic cells against 18,000
   estimated. The block is 4,751 um tall against about 4,250 um planned,
   because the partition and the top band each came out taller (Forestay-PIM
   plan, Floorplan). The east channel is 89.28 um wide, against about 70 um
   planned, because global routing overflowed at 70 um.
-* The top's setup margin is thin (+0.089 ns on the `res_ready` port paths).
-* The flow and sign-off read the flow platform's standard-cell Liberty
-  (release 0.1.3). With the kit's 0.1.4 Liberty the partition's slow setup
-  reads -0.231 ns; the top was not timed with it.
 * Timing-driven global placement is off at the top, because the placer's
   rebuffering stops on this netlist (RSZ-2008).
 * Static IR drop is fed ideally over all TopMetal2 pin shapes of each rail.
   The chip's real feed points are not modelled.
-* The stricter antenna deck, which counts only diodes as protection, was not
-  run on either GDS.
-* Thirteen mutant survivors at the two levels cannot change an output under
-  the bench's stimuli; runs/mutants.rst gives each reason. The command's own
-  proof did not settle them, so they stay survivors.
-* The scan stitching and view scripts of the two levels repeat each other in
-  part.
-* `make signoff` has not been run from a clean clone on the final commit,
-  only on adabc86 and then incrementally from the top's ECO stage.
+* The release draws leave seven mutant survivors at each level. Thirteen
+  cannot change an output under the bench's stimuli; the run record Mutants
+  at RTL gives each reason. The command's own proof did not settle them, so
+  they stay survivors. The fourteenth, `u_peak_out.ready_q` stuck at 1, is
+  caught by the partition's own bench, which a release does not count.
+* The hand-off SDC files source the sign-off command's `sdc.tcl` for their
+  port budgets, which are counted from the registers' mean clock arrival.
+* The timing views hold one clock-to-output arc per edge, from the latest
+  arrival, so a timer that reads them alone sees the earliest output change
+  too late. The canceller timing page gives the earliest times from the
+  routed top.
+* The scan chain tracing at the two levels still repeats itself in part.
+* The top's clock balance in its ECO keeps the last delay cell that it
+  tries, which leaves the top's registers 45 ps after the partitions' at the
+  slow corner where the cell before it left them 43 ps before.
+* The sign-off of record ran as two invocations of `make signoff` in one
+  clone, because the command refuses `--record` and `--release` together;
+  the second rebuilt nothing and ran every check (run record Whole sign-off
+  from a clean clone).
 
 ## Use
 
@@ -109,34 +122,54 @@ the installed kit, and every other target depends on it.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | the test command: kit set-up, model self-test, testbenches, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 20 min |
+| `make test` | the test command: kit set-up, model self-test, testbenches, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 30 min |
 | `make branch-place`, `make top-place` | each level through detailed placement | minutes |
-| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's own checks | about 2.5 h |
-| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, floorplan targets and TopMetal2 spacing | about 11 min |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (the command takes one of the two in a run) | about 3 h |
+| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, floorplan targets, TopMetal2 spacing, and antenna ratios of both GDS with the stricter deck | about 40 min |
 | `make test-signoff-own` | each own check fed a bad input, which it must refuse | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each level's sign-off run, by mode, in `runs/` | 3 min |
+| `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page | about 4 min |
+| `make test-handoff` | each hand-off check fed a bad input, which it must refuse | 1 min |
+| `make pin-order` | the canceller's pin order (Forestay-PIM canceller pin order) from the routed top | 1 min |
+
+`make handoff` reads the finished layouts and whole sign-off runs of both
+levels and rebuilds nothing. It writes each level's files to
+`build/handoff/LEVEL/` and lists them with their sha256 and the commit in
+`build/handoff/MANIFEST`:
+
+| file | contents |
+|---|---|
+| `LEVEL.gds` | final GDS, the top's with the partitions merged |
+| `LEVEL.lef` | abstract, supply pins on TopMetal1 (partition) or TopMetal2 (top) |
+| `LEVEL_slow.lib`, `_typ`, `_fast` | timing view at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C |
+| `LEVEL_slow.spef`, `_typ`, `_fast` | extracted parasitics of the same corners |
+| `LEVEL.v`, `LEVEL.pg.v` | netlist of the final database with its antenna diodes, without and with supplies |
+| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes |
+| `LEVEL_signoff.json`, `LEVEL_signoff.txt` | the sign-off report and its verdict |
+
+Each timing view is written in a session of its own with only its corner
+loaded. The hand-off stops unless the sign-off run is whole and of the same
+database and GDS, the extracted parasitics and the netlist equal the
+sign-off run's, the GDS places every cell of the netlist, and the supply
+pins lie on the level's top supply layer alone. How to place and connect
+the block is in Forestay-PIM integration notes.
 
 `build/` holds every result. It can be a link to a cache folder; each stage
 is redone when the content of its inputs changes.
-
-![forestay_pim, routed](runs/forestay_pim_routed.png)
-
-*The routed block: the top band along the north edge, the four partitions
-below it, the east channel with the clock trunk and control wires.*
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | the plan (the specification), the interface, the review table |
+| `doc/` | the plan (the specification), the interface, the review table, the integration notes, the canceller's pin order and timing page (both generated) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `branch/` the partition, `top/` the top |
 | `tb/` | the self-checking top-level testbench and the partition's own testbench |
 | `model/` | the bit-exact reference model and its self-test |
 | `tests/cases/` | test inputs and expected results written by the model, and bad inputs for the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and Tcl hooks by level, and the make fragments |
-| `scripts/` | kit set-up, macro and floorplan checks, own sign-off checks, test runner |
+| `scripts/` | kit set-up, macro and floorplan checks, own sign-off checks, hand-off scripts, test runner |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | the table of runs and a record of each run that decided something |
