@@ -25,6 +25,8 @@ handoff_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The sign-off run is checked first: it must be whole and of this database and
 # GDS. Each Liberty view is written in a session of its own with only its corner
 # loaded, as the partition's views are, and extracts the SPEF that it reads.
+# Each mode's SDC is written with its port budgets resolved to a register clock
+# pin, and timed again alone against the project's SDC.
 .PHONY: handoff-pim_branch handoff-forestay_pim
 handoff-forestay_pim: handoff-pim_branch
 handoff-pim_branch handoff-forestay_pim: handoff-%: | setup
@@ -32,11 +34,17 @@ handoff-pim_branch handoff-forestay_pim: handoff-%: | setup
 	rm -rf $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	mkdir -p $(HANDOFF)/$* $(HANDOFF_WORK)/$*
 	tclsh scripts/handoff/inputs.tcl $* $(HANDOFF)/$*
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $(HANDOFF)/$*/
 	cp build/$*/results/ihp-sg13g2/$*/base/6_final.gds $(HANDOFF)/$*/$*.gds
 	for corner in slow typ fast; do \
 		$(call handoff_flow,$*) run RUN_SCRIPT=flow/common/views_timing.tcl RUN_LOG_NAME_STEM=timing_$$corner \
 			VIEWS_STAGE=6_final VIEWS_CORNER=$$corner VIEWS_DIR=$(HANDOFF)/$*; \
+	done
+	for mode in func shift; do \
+		$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/sdc.tcl RUN_LOG_NAME_STEM=sdc_$$mode \
+			HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_MODE=$$mode HANDOFF_SDC_WORK=$(HANDOFF_WORK)/$*/sdc; \
+		$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/sdc_check.tcl RUN_LOG_NAME_STEM=sdc_check_$$mode \
+			HANDOFF_DIR=$(HANDOFF)/$* HANDOFF_MODE=$$mode HANDOFF_SDC_WORK=$(HANDOFF_WORK)/$*/sdc \
+			HANDOFF_SDC=$(HANDOFF)/$*/$*.$$mode.sdc; \
 	done
 	$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/layout.tcl RUN_LOG_NAME_STEM=layout \
 		HANDOFF_DIR=$(HANDOFF)/$*
@@ -130,6 +138,20 @@ test-check-canceller-timing:
 		cat $(HANDOFF_TESTS)/canceller-timing.log; echo "test-check-canceller-timing: FAIL, the check passed a late arc"; exit 1; fi
 	$(call handoff_refuses,canceller-timing,res_valid latest at slow: Liberty)
 
+# A top SDC whose budgets count from the clock port, not the register pin
+.PHONY: test-check-handoff-sdc
+test-check-handoff-sdc:
+	@mkdir -p $(HANDOFF_TESTS)
+	sed -E 's/ -reference_pin \[get_pins \{[^}]*\}\]//' $(HANDOFF)/forestay_pim/forestay_pim.func.sdc \
+		> $(HANDOFF_TESTS)/no_reference.func.sdc
+	@! cmp -s $(HANDOFF)/forestay_pim/forestay_pim.func.sdc $(HANDOFF_TESTS)/no_reference.func.sdc
+	@if $(call handoff_flow,forestay_pim) run RUN_SCRIPT=scripts/handoff/sdc_check.tcl \
+		RUN_LOG_NAME_STEM=test_sdc_check HANDOFF_DIR=$(HANDOFF)/forestay_pim HANDOFF_MODE=func \
+		HANDOFF_SDC_WORK=$(HANDOFF_WORK)/forestay_pim/sdc HANDOFF_SDC=$(HANDOFF_TESTS)/no_reference.func.sdc \
+		> $(HANDOFF_TESTS)/handoff-sdc.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-sdc.log; echo "test-check-handoff-sdc: FAIL, the check passed budgets from the clock port"; exit 1; fi
+	$(call handoff_refuses,handoff-sdc,port slacks differ from the project's SDC)
+
 .PHONY: test-handoff
 test-handoff: test-check-handoff-inputs test-check-handoff-abstract test-check-handoff-spef \
-	test-check-handoff-gds test-check-canceller-timing
+	test-check-handoff-gds test-check-canceller-timing test-check-handoff-sdc

@@ -43,7 +43,7 @@ foreach level $levels {
     set odb build/$level/results/ihp-sg13g2/$level/base/6_final.odb
     puts $out "# $level from $odb, sha256 [lindex [exec sha256sum $odb] 0]"
 }
-puts $out "# The SDC files source the sign-off command's sdc.tcl for their port budgets."
+puts $out "# The SDC files count their port budgets from the register clock pin that each names."
 puts $out "# sha256, bytes, file, contents"
 foreach level $levels {
     set folder [file join $handoff $level]
