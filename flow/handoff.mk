@@ -126,7 +126,7 @@ test-check-handoff-gds:
 		cat $(HANDOFF_TESTS)/handoff-gds.log; echo "test-check-handoff-gds: FAIL, the check passed an empty macro"; exit 1; fi
 	$(call handoff_refuses,handoff-gds,holds empty cells: RM_IHPSG13_1P_256x32_c2_bm_bist)
 
-# A top Liberty whose res_valid arc is 0.1 ns late
+# A top Liberty whose rising res_valid arc is 0.1 ns late
 .PHONY: test-check-canceller-timing
 test-check-canceller-timing:
 	@mkdir -p $(HANDOFF_TESTS)
@@ -136,7 +136,7 @@ test-check-canceller-timing:
 		CANCELLER_LIBERTY_DIR=$(HANDOFF_TESTS)/late_liberty CANCELLER_DOC=$(HANDOFF_TESTS)/canceller_timing.rst \
 		HANDOFF_COMMIT="$(HANDOFF_COMMIT)" > $(HANDOFF_TESTS)/canceller-timing.log 2>&1; then \
 		cat $(HANDOFF_TESTS)/canceller-timing.log; echo "test-check-canceller-timing: FAIL, the check passed a late arc"; exit 1; fi
-	$(call handoff_refuses,canceller-timing,res_valid latest at slow: Liberty)
+	$(call handoff_refuses,canceller-timing,res_valid latest rise at slow: Liberty)
 
 # A top SDC whose budgets count from the clock port, not the register pin
 .PHONY: test-check-handoff-sdc

@@ -147,15 +147,18 @@ set sta {}
 dict for {corner name} $corners {
     dict for {group names} $bits {
         set earliest {}
-        set latest {}
+        set latest_rise {}
+        set latest_fall {}
         foreach name $names {
             set port [get_ports $name]
             # Read each path before the next search, which frees it
-            set late [find_timing_paths -to $port -path_delay max -corner $corner]
-            if {[llength $late] != 1} {
-                fail "$name has no timed path from clk at $corner"
+            foreach edge {rise fall} {
+                set late [find_timing_paths -${edge}_to $port -path_delay max -corner $corner]
+                if {[llength $late] != 1} {
+                    fail "$name has no timed $edge path from clk at $corner"
+                }
+                lappend latest_$edge [expr {$period - [get_property $late slack]}]
             }
-            lappend latest [expr {$period - [get_property $late slack]}]
             set early [find_timing_paths -to $port -path_delay min -corner $corner]
             if {[llength $early] != 1} {
                 fail "$name has no timed path from clk at $corner"
@@ -163,7 +166,9 @@ dict for {corner name} $corners {
             lappend earliest [get_property $early slack]
         }
         dict set sta $corner $group earliest [tcl::mathfunc::min {*}$earliest]
-        dict set sta $corner $group latest [tcl::mathfunc::max {*}$latest]
+        dict set sta $corner $group latest_rise [tcl::mathfunc::max {*}$latest_rise]
+        dict set sta $corner $group latest_fall [tcl::mathfunc::max {*}$latest_fall]
+        dict set sta $corner $group latest [tcl::mathfunc::max {*}$latest_rise {*}$latest_fall]
     }
 
     # Time res_ready into every register that it reaches
@@ -199,6 +204,7 @@ dict for {corner name} $corners {
     set arcs [read_arcs [file join $liberty_dir ${design}_$corner.lib] caps]
     dict for {group names} $bits {
         set delays {}
+        set edge_delays {cell_rise {} cell_fall {}}
         foreach name $names {
             set found [arc_values $arcs $name clk rising_edge {cell_rise cell_fall}]
             if {[llength $found] != 2 || ![info exists caps($name)]} {
@@ -206,8 +212,16 @@ dict for {corner name} $corners {
             }
             foreach arc $found {
                 lassign $arc table index values
-                lappend delays [lookup $index $values [expr {$caps($name) + $load}]]
+                set delay [lookup $index $values [expr {$caps($name) + $load}]]
+                lappend delays $delay
+                dict lappend edge_delays $table $delay
             }
+        }
+        foreach {table edge} {cell_rise rise cell_fall fall} {
+            if {![llength [dict get $edge_delays $table]]} {
+                fail "${design}_$corner.lib has no $table arc for $group"
+            }
+            dict set lib $corner $group latest_$edge [tcl::mathfunc::max {*}[dict get $edge_delays $table]]
         }
         dict set lib $corner $group earliest [tcl::mathfunc::min {*}$delays]
         dict set lib $corner $group latest [tcl::mathfunc::max {*}$delays]
@@ -235,18 +249,20 @@ dict for {corner name} $corners {
 }
 
 # Check the Liberty against the routed top
-# The latest arrival, setup and hold must agree. The Liberty has one
-# clock-to-output arc per edge, made from the latest arrival, so the earliest
-# comes from the routed top and the Liberty's own is only reported.
+# The latest arrival of each output edge, setup and hold must agree. The
+# Liberty has one clock-to-output arc per edge, made from the latest arrival,
+# so the earliest comes from the routed top and the Liberty's own is only
+# reported.
 set worst {latest 0.0 setup 0.0 hold 0.0 earliest 0.0}
 set mismatches {}
 dict for {corner name} $corners {
-    foreach {group side} [concat {*}[lmap group [dict keys $bits] {list $group latest}] {res_ready setup res_ready hold}] {
+    foreach {group side} [concat {*}[lmap group [dict keys $bits] {list $group latest_rise $group latest_fall}] {res_ready setup res_ready hold}] {
         set difference [expr {[dict get $lib $corner $group $side] - [dict get $sta $corner $group $side]}]
-        dict set worst $side [expr {max([dict get $worst $side], abs($difference))}]
+        set kind [expr {[string match latest_* $side] ? "latest" : $side}]
+        dict set worst $kind [expr {max([dict get $worst $kind], abs($difference))}]
         if {abs($difference) > $tolerance} {
             lappend mismatches [format "%s %s at %s: Liberty %.3f ns, routed top %.3f ns" \
-                $group $side $corner [dict get $lib $corner $group $side] [dict get $sta $corner $group $side]]
+                $group [string map {_ " "} $side] $corner [dict get $lib $corner $group $side] [dict get $sta $corner $group $side]]
         }
     }
     foreach group [dict keys $bits] {
@@ -371,7 +387,8 @@ puts $out "Cross-check"
 puts $out "-----------"
 puts $out ""
 puts $out "The generator times the routed block with its parasitics at both corners and"
-puts $out "stops if a latest time, setup or hold of the Liberty differs from that timing"
+puts $out "stops if the latest time of a rising or a falling output, or the setup or hold"
+puts $out "of the Liberty differs from that timing"
 puts $out [format "by more than %.3f ns. The largest differences found were %.4f ns (latest)," $tolerance [dict get $worst latest]]
 puts $out [format "%.4f ns (setup) and %.4f ns (hold). The Liberty's own arcs put the earliest" [dict get $worst setup] [dict get $worst hold]]
 puts $out [format "change of an output up to %.3f ns later than the routed block does, so a timer" [dict get $worst earliest]]
