@@ -480,7 +480,7 @@ macro from the installed kit, and the other targets depend on it.
    * - ``make handoff``
      - writes the views below for both levels into
        ``build/handoff/<level>/``
-     - about 4 min
+     - about 8 min
    * - ``make pin-order``
      - writes Forestay-PIM canceller pin order from the routed top
      - seconds
@@ -505,7 +505,10 @@ these views of ``forestay_pim`` and of ``pim_branch``:
    * - SPEF
      - one per RC corner
    * - SDC
-     - one per mode, ``func`` and ``shift``
+     - one per mode, ``func`` and ``shift``. The port budgets of each
+       clock count from one register clock pin, which the file names: the
+       one nearest the mean clock arrival of that clock's registers at the
+       slow corner. The files read without any of the project's scripts.
 
 Sources of the figures
 ----------------------

@@ -22,6 +22,15 @@ detailed routing and the ECO):
    with the release bars, then every own check.
 3. ``make handoff``, ``make worst-paths``, ``make pin-order`` and
    ``make pictures`` in the same clone.
+4. The clone was brought to commit 4533e01, which changes only the
+   hand-off scripts (the hand-off SDC with its port budgets resolved, and
+   the canceller timing check by output edge). ``make signoff
+   SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` ran again from 09:39:04: every
+   layout stage was up to date, and the sign-off command and every own
+   check ran whole (Last run at commit 4533e01, below).
+5. ``make handoff``, ``make test-handoff``, ``make worst-paths``,
+   ``make pin-order`` and ``make pictures`` at commit 4533e01 in the same
+   clone.
 
 With ``--release`` the command's record check compares each level's
 figures with runs/signoff.csv as committed at ea17dbb. That file holds the
@@ -137,6 +146,88 @@ Forestay-PIM canceller pin order only the database's hash changed. The worst-pat
 records (pim_branch worst paths at sign-off, forestay_pim worst paths at
 sign-off) and the page Canceller timing were written by this run, and the
 layout pictures equal the committed ones.
+
+Last run at commit 4533e01
+--------------------------
+
+In the same clone, brought to commit 4533e01, with the builds above.
+``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` took 78.6 min
+(09:39:04 to 10:57:37) and rebuilt no stage. A ``make test`` in another
+clone shared the machine until about 09:57.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end (clock time)
+     - minutes
+   * - ``signoff run`` ``pim_branch`` with ``--release``
+     - 09:55:55
+     - 16.9
+   * - ``signoff run`` ``forestay_pim`` with ``--release``
+     - 10:13:00
+     - 17.1
+   * - own checks: scan shift at both levels, four-state reset simulation
+     - 10:19:18
+     - 6.3
+   * - own check: flat timing
+     - 10:26:44
+     - 7.4
+   * - own check: floorplan targets and TopMetal2 spacing
+     - 10:26:48
+     - 0.1
+   * - own check: stricter antenna deck, partition GDS
+     - 10:36:00
+     - 9.2
+   * - own check: stricter antenna deck, top GDS
+     - 10:57:37
+     - 21.6
+   * - ``make handoff``
+     - 11:05:41
+     - 8.1
+   * - ``make test-handoff``
+     - 11:06:48
+     - 1.1
+   * - ``make worst-paths``
+     - 11:10:03
+     - 3.3
+   * - ``make pin-order``, ``make pictures``
+     - 11:10:29
+     - 0.4
+
+.. code-block:: text
+
+   SIGNOFF PASS pim_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS forestay_pim: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff-own: scan-shift PASS, xprop PASS, flat-sta PASS, targets PASS, antenna-pim_branch PASS, antenna-forestay_pim PASS
+   handoff: PASS, func SDC: 194 ports, each slack within 0.0000 ns of the project's SDC, without sdc.tcl
+   handoff: PASS, shift SDC: 194 ports, each slack within 0.0000 ns of the project's SDC, without sdc.tcl
+   handoff: PASS, func SDC: 595 ports, each slack within 0.0000 ns of the project's SDC, without sdc.tcl
+   handoff: PASS, shift SDC: 595 ports, each slack within 0.0000 ns of the project's SDC, without sdc.tcl
+   canceller: Liberty and routed top agree within 0.010 ns (latest 0.0008, setup 0.0000, hold 0.0000)
+   handoff: pim_branch: 14 files
+   handoff: forestay_pim: 15 files
+   test-check-handoff-inputs: PASS, the check refused the bad input
+   test-check-handoff-abstract: PASS, the check refused the bad input
+   test-check-handoff-spef: PASS, the check refused the bad input
+   test-check-handoff-gds: PASS, the check refused the bad input
+   test-check-canceller-timing: PASS, the check refused the bad input
+   test-check-handoff-sdc: PASS, the check refused the bad input
+
+Every figure of both levels equals that of the run at ea17dbb: the
+command's figures lines are the same to the last digit, the flat timing
+table is the same, and the antenna deck found the same two gates at 217.7.
+
+The hand-off listed its files in ``build/handoff/MANIFEST`` with commit
+4533e01. Of the committed pages only the page Canceller timing changed: its
+commit line and the sentence on its check. The pin order, the worst-path
+records and the layout pictures came out the same.
+
+An earlier ``make test-handoff`` at commit 0776e4d had failed: the
+canceller timing check passed a Liberty whose rising ``res_valid`` arc was
+0.1 ns late, because it compared only the later of the rising and falling
+arcs, and on this layout the falling arc is the later. Commit 4533e01 makes
+the check compare each edge.
 
 Earlier run, commit adabc86
 ---------------------------

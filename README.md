@@ -27,18 +27,21 @@ and control wires.*
 
 **Release 1.0, signed off at both levels on the kit's standard-cell Liberty
 0.1.4.** Release 1.0 is the commit that carries this README. Its figures
-come from the sign-off of record, `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit ea17dbb with an empty `build/` folder, followed
-by `make handoff` in the same clone (run record Whole sign-off from a clean
-clone). It gave SIGNOFF PASS with the release bars for `pim_branch` (30
-checks) and for `forestay_pim` (31 checks), every own check passed, and the
-hand-off built every view of both levels. The release commit differs from
-ea17dbb only in this README, in doc/ and in runs/, and the generated pages
-in doc/ were written by that run. The move to Liberty 0.1.4 and what it
-took are in the run record Closure on the kit's standard-cell Liberty
-0.1.4. RTL freeze was declared at commit d9f0fd1, and two RTL changes
-since, each for a setup path of the routed top, are listed in the plan
-(Forestay-PIM plan, RTL freeze).
+come from the sign-off of record (run record Whole sign-off from a clean
+clone): in a clone of commit ea17dbb whose `build/` folder started empty,
+`make signoff` built both levels to GDS, and `make signoff
+SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
+`pim_branch` (30 checks) and for `forestay_pim` (31 checks), with every own
+check passing. The same clone was then brought to commit 4533e01, which
+changes only the hand-off scripts. There `make signoff
+SIGNOFF_FLAGS=--release` rebuilt nothing, passed again with the same
+figures, and `make handoff` built every view of both levels. The release
+commit differs from 4533e01 only in this README, in doc/ and in runs/, and
+the generated pages in doc/ were written by that run. The move to Liberty
+0.1.4 and what it took are in the run record Closure on the kit's
+standard-cell Liberty 0.1.4. RTL freeze was declared at commit d9f0fd1,
+and two RTL changes since, each for a setup path of the routed top, are
+listed in the plan (Forestay-PIM plan, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -96,8 +99,12 @@ What is open or weak:
   at RTL gives each reason. The command's own proof did not settle them, so
   they stay survivors. The fourteenth, `u_peak_out.ready_q` stuck at 1, is
   caught by the partition's own bench, which a release does not count.
-* The hand-off SDC files source the sign-off command's `sdc.tcl` for their
-  port budgets, which are counted from the registers' mean clock arrival.
+* The hand-off SDC files count each clock's port budgets from one register
+  clock pin, chosen on the routed level at the slow corner as the one
+  nearest the mean arrival of that clock's registers. The project's SDC
+  chooses it again at each corner, so at the typical and fast corners the
+  two can differ by the spread of arrivals near the mean. The hand-off
+  checks the ports' slacks against the project's SDC at the slow corner only.
 * The timing views hold one clock-to-output arc per edge, from the latest
   arrival, so a timer that reads them alone sees the earliest output change
   too late. The canceller timing page gives the earliest times from the
@@ -129,7 +136,7 @@ the installed kit, and every other target depends on it.
 | `make test-signoff-own` | each own check fed a bad input, which it must refuse | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each level's sign-off run, by mode, in `runs/` | 3 min |
-| `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page | about 4 min |
+| `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page | about 8 min |
 | `make test-handoff` | each hand-off check fed a bad input, which it must refuse | 1 min |
 | `make pin-order` | the canceller's pin order (Forestay-PIM canceller pin order) from the routed top | 1 min |
 
@@ -145,12 +152,13 @@ levels and rebuilds nothing. It writes each level's files to
 | `LEVEL_slow.lib`, `_typ`, `_fast` | timing view at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C |
 | `LEVEL_slow.spef`, `_typ`, `_fast` | extracted parasitics of the same corners |
 | `LEVEL.v`, `LEVEL.pg.v` | netlist of the final database with its antenna diodes, without and with supplies |
-| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes |
+| `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes, with the port budgets counted from a named register clock pin, so that they read without the sign-off command |
 | `LEVEL_signoff.json`, `LEVEL_signoff.txt` | the sign-off report and its verdict |
 
 Each timing view is written in a session of its own with only its corner
 loaded. The hand-off stops unless the sign-off run is whole and of the same
-database and GDS, the extracted parasitics and the netlist equal the
+database and GDS, every port's slack under the hand-off SDC alone equals its
+slack under the project's SDC at the slow corner, the extracted parasitics and the netlist equal the
 sign-off run's, the GDS places every cell of the netlist, and the supply
 pins lie on the level's top supply layer alone. How to place and connect
 the block is in Forestay-PIM integration notes.
