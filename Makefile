@@ -213,6 +213,7 @@ help:
 	@echo "targets: setup branch-synth branch-gpl branch-place branch-cts branch-grt branch-route branch-final branch-views branch-views-early"
 	@echo "         check-macros test-check-macros check-floorplan test-check-floorplan ci-flow"
 	@echo "         handoff canceller-timing test-handoff"
+	@echo "         grade-designs bench-122m88 bench-builds partition-runs test-bench-pattern"
 
 # Top level
 include flow/forestay_pim/top.mk
@@ -227,6 +228,9 @@ test:
 
 # Own sign-off checks
 include flow/signoff.mk
+
+# Benches at both core clock grades
+include flow/bench.mk
 
 # Hand-off views
 include flow/handoff.mk

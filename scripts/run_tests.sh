@@ -48,6 +48,17 @@ step signoff_top_function signoff_step build/tests/signoff_top_function.out \
 step signoff_branch_function signoff_step build/tests/signoff_branch_function.out \
   signoff/pim_branch.toml --only lock,design,bench --out build/signoff/ci_branch_function
 
+# Benches at the 122.88 MHz grade, the partition bench at both clocks, and the
+# pattern check on bad inputs
+step grade_designs make grade-designs
+step signoff_top_bench_122m88 signoff_step build/tests/signoff_top_bench_122m88.out \
+  signoff/forestay_pim.toml -D designs=build/designs/122m88 --only lock,design,bench \
+  --out build/signoff/ci_top_bench_122m88
+step signoff_branch_bench_122m88 signoff_step build/tests/signoff_branch_bench_122m88.out \
+  signoff/pim_branch.toml -D designs=build/designs/122m88 --only lock,design,bench \
+  --out build/signoff/ci_branch_bench_122m88
+step bench_own make bench-builds partition-runs test-bench-pattern
+
 # Partition flow through global placement, with its floorplan, scan and macro checks
 step branch_flow make ci-flow
 

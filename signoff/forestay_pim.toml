@@ -1,7 +1,15 @@
 # forestay_pim: sign-off configuration of the top
 include = "signoff/forestay_pim.limits.toml"
-design = "designs/forestay_pim.json"
+design = "$designs/forestay_pim.json"
 patience = 4
+
+# Core clock grade
+# The design description holds the core clock, which the bench runs at. The
+# release's are in designs/. The 122.88 MHz grade's are written by make
+# grade-designs into build/designs/122m88, and a run reads them with
+# -D designs=build/designs/122m88.
+[vars]
+designs = "designs"
 
 
 # Corners

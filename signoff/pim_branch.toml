@@ -1,7 +1,15 @@
 # pim_branch: sign-off configuration of the partition
 include = "signoff/pim_branch.limits.toml"
-design = "designs/pim_branch.json"
+design = "$designs/pim_branch.json"
 patience = 2
+
+# Core clock grade
+# The design description holds the core clock, which the bench runs at. The
+# release's are in designs/. The 122.88 MHz grade's are written by make
+# grade-designs into build/designs/122m88, and a run reads them with
+# -D designs=build/designs/122m88.
+[vars]
+designs = "designs"
 
 
 # Corners
