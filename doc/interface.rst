@@ -116,8 +116,10 @@ Streams and pass-through
 
 The decimation chain asserts all eight stream valids in the same cycles. At
 61.44 Msps on a 117.5 MHz clock this is about 11 valids in 21 cycles, mostly
-two cycles apart and never two in a row more than once between gaps. Sample
-data is sampled only in cycles where its valid is high.
+two cycles apart and never two in a row more than once between gaps. On a
+122.88 MHz clock (8.138 ns), the faster grade at which the testbenches also
+run, a valid comes in every second cycle. Sample data is sampled only in
+cycles where its valid is high.
 
 ``pt<b>_i``, ``pt<b>_q`` and ``pt<b>_valid`` repeat ``ul<b>_i``, ``ul<b>_q`` and
 ``ul<b>_valid`` exactly 3 cycles later, in every cycle, valid or not, on all

@@ -299,6 +299,12 @@ Block schedule
 
 The first block of a search writes the accumulator without reading it.
 
+Only the capture follows the sample rate. On the 122.88 MHz clock of the
+faster grade it takes 1,024 cycles, two a sample, so a block takes about
+9,120 cycles against the same bound of 9,500. The testbench measures 9,056
+cycles at 117.5 MHz and 9,100 at 122.88 MHz (run record Benches at both
+core clocks).
+
 Pass-through and stream alignment
 ---------------------------------
 

@@ -188,3 +188,23 @@ both corners. A dash means the stage does not give the figure.
      - 0
      - 354,369 (21,186 placed)
      - make_signoff.rst
+   * - both levels
+     - d0ba217, benches at 117.5 and 122.88 MHz
+     - RTL benches
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench_grades.rst
+   * - both levels
+     - d0ba217, ``make signoff``, release bars, release 1.0 layouts
+     - GDS, sign-off, own checks
+     - +0.310 / +0.026
+     - 0.000
+     - +0.025 / +0.091 (fast)
+     - 0
+     - 0 / 0
+     - as ea17dbb
+     - bench_grades.rst

@@ -25,28 +25,45 @@ and control wires.*
 
 ## Status
 
-**Release 1.0, signed off at both levels on the kit's standard-cell Liberty
-0.1.4.** Release 1.0 is the commit that carries this README. Its figures
-come from the sign-off of record (run record Whole sign-off from a clean
-clone): in a clone of commit ea17dbb whose `build/` folder started empty,
-`make signoff` built both levels to GDS, and `make signoff
-SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
+**Release 1.1: the testbenches at both core clock grades.** Release 1.1 is
+the commit that carries this README, which differs from commit d0ba217 only
+in this README, in doc/ and in runs/. Since release 1.0 it changes only the
+testbenches, the way they are run and the documents. Both benches take the
+core clock from `+period_ns` and drive the 61.44 Msps stream pattern of
+117.5 MHz (8.51 ns) or of 122.88 MHz (8.138 ns), the faster grade, where a
+branch's valid comes in every second cycle. Every run checks the mean
+spacing of the valids that it drives, and a period without a pattern is
+refused. Every run of both benches passes at both clocks (run record Benches
+at both core clocks, commit d0ba217). The 122.88 MHz grade is tested at RTL
+only, and is not signed off.
+
+The RTL, constraints, flow, limits and layout are those of release 1.0, so
+the layout, the sign-off of record and the hand-off views are release
+1.0's, and were not rebuilt. On commit d0ba217, `make signoff
+SIGNOFF_FLAGS=--release` in a clone whose `build/` held those layouts
+rebuilt nothing and gave SIGNOFF PASS at both levels with the changed
+benches (30 and 31 checks), every own check passing, and every figure equal
+to the sign-off of record.
+
+The release 1.0 figures come from the sign-off of record (run record Whole
+sign-off from a clean clone): in a clone of commit ea17dbb whose `build/`
+folder started empty, `make signoff` built both levels to GDS, and `make
+signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS with the release bars for
 `pim_branch` (30 checks) and for `forestay_pim` (31 checks), with every own
 check passing. The same clone was then brought to commit 4533e01, which
 changes only the hand-off scripts. There `make signoff
 SIGNOFF_FLAGS=--release` rebuilt nothing, passed again with the same
-figures, and `make handoff` built every view of both levels. The release
-commit differs from 4533e01 only in this README, in doc/ and in runs/, and
-the generated pages in doc/ were written by that run. The move to Liberty
-0.1.4 and what it took are in the run record Closure on the kit's
+figures, and `make handoff` built every view of both levels. The move to
+Liberty 0.1.4 and what it took are in the run record Closure on the kit's
 standard-cell Liberty 0.1.4. RTL freeze was declared at commit d9f0fd1,
 and two RTL changes since, each for a setup path of the routed top, are
 listed in the plan (Forestay-PIM plan, RTL freeze).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| block time, trigger to last accumulator write | 9,500 cycles | 9,056 | bench `test=workload` |
-| pass-through latency, equal on all branches | 5 cycles | 3, equal | bench `test=workload` |
+| block time, trigger to last accumulator write, slowest branch, 117.5 / 122.88 MHz | 9,500 cycles | 9,056 / 9,100 | bench `test=workload`, commit d0ba217 |
+| block time of each branch alone, 117.5 / 122.88 MHz | 9,500 cycles | at most 9,088 / 9,131 on every branch | bench `test=case`, STATUS reads, commit d0ba217 |
+| pass-through latency, equal on all branches, 117.5 / 122.88 MHz | 5 cycles | 3, equal / 3, equal | bench `test=workload`, commit d0ba217 |
 | setup at 8.51 ns, slow corner, partition / top | 0 ns | +0.310 / +0.026 | sign-off of record |
 | hold, every corner, partition / top | 0 ns | +0.025 / +0.091 (fast) | sign-off of record |
 | slew, capacitance, fanout | 1 ns, 300 fF, 8 | 0 pins over at both levels | sign-off of record |
@@ -70,13 +87,22 @@ listed in the plan (Forestay-PIM plan, RTL freeze).
 
 What is closed: the specification and review table, the bit-exact
 reference model, the RTL of both levels, the self-checking testbenches (12
-runs at the top, 2 more of the partition alone), both levels routed to GDS
+runs at the top, 2 more of the partition alone), each passing at 117.5 MHz
+and at 122.88 MHz, both levels routed to GDS
 and signed off on the kit's current Liberty, the project's own checks, the
 hand-off views (`make handoff`), the canceller's pin order and timing page,
 and the integration notes (Forestay-PIM integration notes).
 
 What is open or weak:
 
+* The 122.88 MHz grade has no constraints, limits, layout or timing
+  figures. Only the testbenches run at it.
+* The block time of each branch alone is an upper bound from STATUS reads
+  about 40 cycles apart, since no port shows a branch's last accumulator
+  write. The exact figure at the ports is that of the slowest branch.
+* The sign-off command runs the partition's own bench only for coverage and
+  mutants, at the release clock. Its runs at both clocks are made by `make
+  partition-runs`, outside the command.
 * The top's setup margin is thin: +0.026 ns at the slow corner, on
   `u_interp.above_q[0]` to `neighbour_sum[5]` (forestay_pim worst paths at
   sign-off).
@@ -129,9 +155,12 @@ the installed kit, and every other target depends on it.
 
 | command | what it does | time |
 |---|---|---|
-| `make test` | the test command: kit set-up, model self-test, testbenches, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 30 min |
+| `make test` | the test command: kit set-up, model self-test, testbenches at both clocks, the pattern check on bad inputs, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 30 min |
 | `make branch-place`, `make top-place` | each level through detailed placement | minutes |
 | `make signoff` | both levels to GDS, the sign-off command at both levels, and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (the command takes one of the two in a run) | about 3 h |
+| `make bench-122m88` | the design and bench checks of both levels at 122.88 MHz, from design descriptions of that grade that `make grade-designs` writes into `build/designs/122m88` | 2 min |
+| `make partition-runs` | the partition's own bench at both clocks | 1 min |
+| `make test-bench-pattern` | both benches fed the 117.5 MHz pattern on the 122.88 MHz clock, and a period without a pattern, which they must refuse | 1 min |
 | `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy, floorplan targets, TopMetal2 spacing, and antenna ratios of both GDS with the stricter deck | about 40 min |
 | `make test-signoff-own` | each own check fed a bad input, which it must refuse | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
@@ -172,12 +201,12 @@ is redone when the content of its inputs changes.
 |---|---|
 | `doc/` | the plan (the specification), the interface, the review table, the integration notes, the canceller's pin order and timing page (both generated) |
 | `rtl/` | SystemVerilog: `common/` wrappers, `branch/` the partition, `top/` the top |
-| `tb/` | the self-checking top-level testbench and the partition's own testbench |
+| `tb/` | the self-checking top-level testbench and the partition's own testbench, both run at 117.5 and 122.88 MHz |
 | `model/` | the bit-exact reference model and its self-test |
 | `tests/cases/` | test inputs and expected results written by the model, and bad inputs for the project's own checks |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | flow settings and Tcl hooks by level, and the make fragments |
-| `scripts/` | kit set-up, macro and floorplan checks, own sign-off checks, hand-off scripts, test runner |
+| `scripts/` | kit set-up, macro and floorplan checks, own sign-off checks, bench builds and runs at both clocks, hand-off scripts, test runner |
 | `signoff/` | sign-off configurations; the `*.limits.toml` files are the specification's limits |
 | `designs/` | design descriptions for the sign-off command |
 | `runs/` | the table of runs and a record of each run that decided something |
