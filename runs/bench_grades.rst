@@ -122,12 +122,12 @@ partition bench's those of ``make partition-runs``.
    * - pass-through, branches 0 to 3 (``FIGURE passthrough_cycles``)
      - 3, 3, 3, 3
      - 3, 3, 3, 3
-   * - RTL simulation of the 12 top runs, one sign-off bench check (s)
-     - 30.7
-     - 23.1
 
 The block takes 44 cycles more at 122.88 MHz, all in the capture of 512
 samples at two cycles a sample. The 9,500-cycle bound leaves 400 cycles.
+The 12 top runs took 23 to 33 s of RTL simulation together at either clock,
+depending on the machine's load, under the 40 s that the sign-off command
+allows.
 
 At 117.5 MHz the function checks of both levels (``--only function``) give
 the release's verdicts with the changed benches: coverage of 99.4% of lines
@@ -184,10 +184,9 @@ branch busy and the latest cycle by which a read found it idle. Every
 branch's block time is therefore at most 9,088 cycles at 117.5 MHz and 9,131
 at 122.88 MHz, against the bound of 9,500.
 
-Every branch bounds at or under the slowest branch's figure plus the poll
-spacing, and all four fall in the same read. All four branches see the same
-valids and run the same fixed schedule after the capture, so they finish
-together.
+Each bound lies within one read of the slowest branch's figure, and all
+four branches turn idle in the same read. They see the same valids and run
+the same fixed schedule after the capture, so they finish together.
 
 What was not run
 ----------------
