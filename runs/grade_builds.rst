@@ -249,4 +249,13 @@ record runs:
      - PASS at both levels: 205.7 and 200.2 at four gates of the partition,
        which stand, none over 220, no net of the top's own over 200
 
-HANDOFF_LINE
+``make handoff`` at commit 946c0cd, in the same build folder, wrote 18
+files for ``pim_branch`` and 20 for ``forestay_pim``, with the SDC files and
+the sign-off report and verdict of both grades, and listed them in
+``build/handoff/MANIFEST``. Each hand-off SDC, in both modes and at both
+periods, gave every port's slack within 0.0000 ns of the project's SDC (194
+ports of the partition, 595 of the top). The canceller timing check found
+the hand-off Liberty and the routed top within 0.0008 ns at both periods,
+and wrote the pages Canceller timing at 117.5 MHz and at 122.88 MHz. ``make
+test-handoff`` then saw each of the hand-off's checks refuse its bad input,
+the wrong-period SDC included.
