@@ -163,9 +163,10 @@ top-level testbench (``+test=NAME``, and
        ``pim_branch-122m88``, ``forestay_pim-122m88`` at 8.138 ns) are
        recorded in runs of their own.
      - the four runs' rows in runs/signoff.csv (run record Builds of the
-       faster grade, sign-off). The release gate, ``make signoff
-       SIGNOFF_FLAGS=--release`` from a clean checkout against these rows,
-       has not run yet
+       faster grade, sign-off), and the release gate, ``make signoff
+       SIGNOFF_FLAGS=--release`` in a clean clone of commit 8a7d7df: all
+       four runs passed against these rows (run record Whole sign-off from
+       a clean clone, Release 1.2 gate)
    * - G3
      - The clock step was credited with skew that clock reconvergence
        pessimism removal already takes off: 0.118 ns against the butterfly

@@ -1,6 +1,128 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 1.2 gate
+----------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` in a fresh
+clone of commit 8a7d7df with an empty ``build/`` folder, from 26 to 27
+December 2026, on this machine
+(15 cores, 47 GB), with the flow pinned at 4 threads (8 for detailed
+routing and the ECO). It built both levels to GDS at ``CORE_PERIOD_NS`` =
+8.138 ns, ran the sign-off command with the release bars on the four runs
+of ``SIGNOFF_GRADES`` (``pim_branch`` and ``forestay_pim`` at 8.51 ns,
+``pim_branch-122m88`` and ``forestay_pim-122m88`` at 8.138 ns), then every
+own check. ``make handoff`` and ``make test-handoff`` ran in the same clone
+while the own checks ran, and ``make worst-paths``, ``make pin-order`` and
+``make pictures`` after them. No other run shared the machine.
+
+``make signoff`` took 215.0 min (23:29:11 to 03:04:08) and ended with exit
+status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end (clock time)
+     - minutes
+   * - partition, synthesis to GDS
+     - 00:10:45
+     - 41.6
+   * - partition views, top's synthesis
+     - 00:13:25
+     - 2.7
+   * - top, placement to GDS with the ECO
+     - 01:15:04
+     - 61.7
+   * - ``signoff run`` ``pim_branch`` with ``--release``
+     - 01:30:25
+     - 15.3
+   * - ``signoff run`` ``forestay_pim`` with ``--release``
+     - 01:44:40
+     - 14.3
+   * - ``signoff run`` ``pim_branch-122m88`` with ``--release``
+     - 01:59:33
+     - 14.9
+   * - ``signoff run`` ``forestay_pim-122m88`` with ``--release``
+     - 02:16:47
+     - 17.2
+   * - own checks: scan shift at both levels, four-state reset simulation
+     - 02:21:55
+     - 5.1
+   * - own check: flat timing at 8.51 ns
+     - 02:28:51
+     - 6.9
+   * - own check: flat timing at 8.138 ns
+     - 02:35:23
+     - 6.5
+   * - own check: floorplan targets and TopMetal2 spacing
+     - 02:35:27
+     - 0.1
+   * - own check: stricter antenna deck, partition GDS
+     - 02:45:07
+     - 9.7
+   * - own check: stricter antenna deck, top GDS
+     - 03:04:08
+     - 18.9
+   * - ``make handoff`` (alongside the own checks, from 02:27:29)
+     - 02:38:44
+     - 11.3
+   * - ``make test-handoff``
+     - 02:40:27
+     - 1.7
+
+.. code-block:: text
+
+   SIGNOFF PASS pim_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS forestay_pim: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pim_branch-122m88: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS forestay_pim-122m88: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff-own: scan-shift PASS, xprop PASS, flat-sta PASS, flat-sta-122m88 PASS, targets PASS, antenna-pim_branch PASS, antenna-forestay_pim PASS
+   flat-sta:   func   slow_1p08V_125C  setup  WNS    0.616 ns  TNS     0.000 ns   (8.51 ns)
+   flat-sta:   func   slow_1p08V_125C  setup  WNS    0.244 ns  TNS     0.000 ns   (8.138 ns)
+   flat-sta:   func   fast_1p32V_m40C  hold   WNS    0.026 ns  TNS     0.000 ns   (both)
+   handoff: pim_branch: 18 files, grades plain, 122m88
+   handoff: forestay_pim: 20 files, grades plain, 122m88
+   canceller: Liberty and routed top agree within 0.010 ns (latest 0.0008, setup 0.0000, hold 0.0000)
+
+The flat timing lines are three of the sixteen that the check printed; the
+grade's period in brackets is added here. The canceller line was printed
+once for each period, the same both times.
+
+Both levels rebuilt stage for stage to the recorded layout. The flow's
+timing lines at both corners (3 stages of the partition and 5 of the top,
+from clock tree to the ECO) equal those of the build of record (run
+record Builds of the faster grade), and the routed databases
+``6_final.odb`` of both levels have the same SHA-256 as that build's
+(0fa5565a for ``pim_branch``, aba00599 for ``forestay_pim``). The hand-off
+GDS files of both levels, read record by record against that build's,
+differ only in the dates of their library and structure headers.
+
+With ``--release`` the command's record check compared each run's figures
+with runs/signoff.csv as committed at 8a7d7df, and passed in all four runs.
+Read from the four reports, each of the 14 recorded figures of each
+partition run and 15 of each top run equals its row to the digits that the
+file holds. The lock check compared the project with the locked files and
+found none missing or changed.
+
+The own checks repeated the record runs' results: scan shift through 4 and
+20 chains, no X after reset or in traffic, flat timing +0.616 / +0.244 ns
+setup and +0.026 ns hold at the fast corner in both modes, 53.61% at the
+start of placement, IR drop 0.124% and 0.108% within the split, and
+antenna ratios of 205.7 and 200.2 at the same four gates of the
+partition, in its own GDS and in the top's, which stand, and none over
+220.
+
+The hand-off's SDC files gave every port's slack within 0.0000 ns of the
+project's SDC in both modes at both periods, and its views of each level
+equal the sign-off runs' extraction and netlist. Each of the seven
+hand-off checks refused its bad input in ``make test-handoff``. The
+canceller pages came out the same but for the commit in their header.
+``make worst-paths`` (03:10:12 to 03:16:57), then ``make pin-order`` and
+``make pictures`` (to 03:17:24), wrote the four worst-path records, the
+canceller pin order and both layout pictures again, and each came out the
+same, byte for byte, as the file committed at 8a7d7df.
+
 Sign-off of record, release 1.0
 -------------------------------
 

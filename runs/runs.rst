@@ -240,3 +240,23 @@ layout gives the slack at 8.51 ns first and at 8.138 ns second.
      - 0
      - 344,395 (21,195 placed)
      - grade_builds.rst
+   * - pim_branch
+     - 8a7d7df, clean ``make signoff``, release bars, both clocks
+     - GDS, sign-off at both clocks, own checks
+     - +0.616 / +0.244
+     - 0.000
+     - +0.026 (fast)
+     - 0
+     - 0
+     - 416,425 (31,424 placed)
+     - make_signoff.rst
+   * - forestay_pim
+     - 8a7d7df, clean ``make signoff``, release bars, both clocks
+     - GDS, sign-off at both clocks, own checks
+     - +0.628 / +0.256
+     - 0.000
+     - +0.100 (fast)
+     - 0
+     - 0
+     - 344,395 (21,195 placed)
+     - make_signoff.rst

@@ -50,9 +50,12 @@ layout, built at commit 2e29b89 and run with `--record` at commits bf4fe1a
 and 2b65a77, which change only make's defaults and the hand-off, own-check
 and worst-path scripts. Their rows are in runs/signoff.csv. The rest come
 from the project's own checks on the same layout. Every check of every run
-passed. The gate of this release, `make signoff SIGNOFF_FLAGS=--release`
-from a clean checkout, which builds both levels again and must repeat these
-figures, has not run yet.
+passed. The gate of this release, `make signoff SIGNOFF_FLAGS=--release` in
+a clean clone of commit 8a7d7df with an empty build folder, built both
+levels again stage for stage to the same routed databases, and all four
+runs passed with the release bars, each figure equal to its row in
+runs/signoff.csv. Every own check passed again (run record Whole sign-off
+from a clean clone, Release 1.2 gate).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -82,20 +85,17 @@ figures, has not run yet.
 | line and branch coverage, top | 90% | 99.4% / 99.2% at both clocks | `forestay_pim`, `forestay_pim-122m88` |
 | power at the workload, whole block | | 167.6 mW at 117.5 MHz, 174.4 mW at 122.88 MHz | `forestay_pim`, `forestay_pim-122m88` |
 
-What is closed: the specification and review table, the bit-exact
-reference model, the RTL of both levels, the self-checking testbenches (12
-runs at the top, 2 more of the partition alone), each passing at 117.5 MHz
-and at 122.88 MHz, both levels routed to GDS at 8.138 ns and signed off at
-both clocks on the kit's current Liberty, the project's own checks at both
-clocks, the hand-off views of both grades (`make handoff`), the canceller's
-pin order and timing pages, and the integration notes (Forestay-PIM
-integration notes).
+What is closed: the specification and review table, the bit-exact reference
+model, the RTL of both levels, the self-checking testbenches (12 runs at
+the top, 2 more of the partition alone), each passing at 117.5 MHz and at
+122.88 MHz, both levels routed to GDS at 8.138 ns and signed off at both
+clocks on the kit's current Liberty, with the release bars from a clean
+clone, the project's own checks at both clocks, the hand-off views of both
+grades (`make handoff`), the canceller's pin order and timing pages, and
+the integration notes (Forestay-PIM integration notes).
 
 What is open or weak:
 
-* The release gate, `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout, has not run on the release 1.2 layout. Builds have repeated
-  stage for stage so far, which is what the gate must show again.
 * The block time of each branch alone is an upper bound from STATUS reads
   about 40 cycles apart, since no port shows a branch's last accumulator
   write. The exact figure at the ports is that of the slowest branch.
