@@ -50,7 +50,7 @@ BRANCH_SYNTH_INPUTS = $(BRANCH_FILE_LIST) $(BRANCH_RTL) $(BRANCH_CONFIG) \
 BRANCH_LAYOUT_INPUTS = $(BRANCH_RESULTS)/1_2_yosys.v $(BRANCH_SYNTH_INPUTS) \
 	flow/pim_branch/layout.mk $(wildcard flow/common/*.tcl) \
 	$(addprefix flow/pim_branch/,floorplan.tcl rows.tcl pdn.tcl \
-	scan_stitch.tcl post_global_place.tcl global_place_checks.tcl supply_check.tcl)
+	scan_stitch.tcl post_global_place.tcl global_place_checks.tcl supply_check.tcl spares.tcl)
 BRANCH_CTS_INPUTS = flow/pim_branch/cts.mk flow/pim_branch/post_cts.tcl \
 	flow/pim_branch/corner_report.tcl
 BRANCH_ROUTE_INPUTS = flow/pim_branch/route.mk flow/pim_branch/global_route_report.tcl \

@@ -70,3 +70,40 @@ proc trace_scan_chain {block chain} {
         }
     }
 }
+
+# Sort the scan flops into functional flops and spares
+# A spare's name begins with spare_g<group>_. Its D, SCD and SCE must be on its
+# group's low tie net and its outputs must drive nothing, so that a chain flop
+# named as a spare is refused here, and a spare named as a functional flop is
+# refused by the chain count that follows. Returns {functional spares problems}.
+proc scan_flop_census {block} {
+    set functional {}
+    set spares {}
+    set problems {}
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+        set name [$inst getName]
+        if {![string match spare_* $name]} {
+            lappend functional $inst
+            continue
+        }
+        lappend spares $inst
+        if {![regexp {^spare_g(\d+)_} $name -> group]} {
+            lappend problems "$name is named as a spare but in no group"
+            continue
+        }
+        foreach pin {D SCD SCE} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net eq "NULL" || [$net getName] ne "spare_g${group}_low"} {
+                lappend problems "spare $name has $pin off its group's tie net"
+            }
+        }
+        foreach pin {Q Q_N} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                lappend problems "spare $name drives a load on $pin"
+            }
+        }
+    }
+    return [list $functional $spares $problems]
+}

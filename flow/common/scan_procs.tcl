@@ -2,15 +2,22 @@
 
 # Collect the scan flops with their centres
 # Each entry is {inst x y} in database units, in the block's instance order.
+# Spare flops (spare_*) stay off the chains, and are counted apart.
 proc scan_flops {} {
     set flops {}
+    set spares 0
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
             set box [$inst getBBox]
             lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
                 [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
     }
+    puts "scan: [llength $flops] scan flops, $spares spare cells left out"
     return $flops
 }
 

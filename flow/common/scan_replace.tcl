@@ -13,9 +13,12 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set scan 0
 set plain {}
+set spares 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+    } elseif {[string match sg13g2_sdf* $master]} {
         set output [$inst findITerm Q]
         if {[$output getNet] eq "NULL"} {
             set output [$inst findITerm Q_N]
@@ -29,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 # Report the swap
-puts "scan: $scan scan flops, [llength $plain] plain flops left"
+puts "scan: $scan scan flops, [llength $plain] plain flops left, $spares spare cells left out"
 if {[llength $plain]} {
     error "scan: no scan twin for [join [lrange $plain 0 9] {, }]"
 }

@@ -47,7 +47,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 # spreads the cells over it.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_DETAIL_PLACE_TCL = flow/forestay_pim/band_release.tcl
+# The band's fence is released and the spare groups join before legalization,
+# after the chains are stitched.
+export PRE_DETAIL_PLACE_TCL = flow/forestay_pim/pre_detail_place.tcl
 # The chains are stitched by location once the cells have their places, so the
 # repair that follows buffers their long wires to the south pins.
 export POST_GLOBAL_PLACE_TCL = flow/forestay_pim/scan_stitch.tcl

@@ -48,9 +48,9 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
 # a later stage does not place the design again.
 TOP_LAYOUT_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_SYNTH_INPUTS) \
 	flow/forestay_pim/layout.mk flow/forestay_pim/layer_rc.tcl \
-	$(addprefix flow/common/,ihp_tracks.tcl scan_replace.tcl scan_procs.tcl) \
+	$(addprefix flow/common/,ihp_tracks.tcl scan_replace.tcl scan_procs.tcl spares.tcl) \
 	$(addprefix flow/forestay_pim/,fastroute.tcl macro_place.tcl pins.tcl rows.tcl pdn.tcl \
-	tm2_spacing.tcl pdn_trim.tcl post_pdn.tcl scan_stitch.tcl band_release.tcl)
+	tm2_spacing.tcl pdn_trim.tcl post_pdn.tcl scan_stitch.tcl band_release.tcl pre_detail_place.tcl spares.tcl)
 
 $(TOP_STAMPS)/layout.inputs: $(TOP_STAMPS)/synth.done FORCE
 	$(call content_stamp,$(TOP_LAYOUT_INPUTS))

@@ -98,14 +98,13 @@ for {set chain 16} {$chain < 20} {incr chain} {
 }
 close $file
 
-# Check that the top's chains hold every one of its scan flops
-set flops 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr flops
-    }
+# Check that the top's chains hold every functional scan flop and no spare
+lassign [scan_flop_census $block] functional spares problems
+if {[llength $problems]} {
+    error "views: [llength $problems] spare flops refused, among them [lindex $problems 0]"
 }
-if {$total != $flops} {
-    error "views: the top's chains hold $total flops of $flops"
+if {$total != [llength $functional]} {
+    error "views: the top's chains hold $total flops of [llength $functional]"
 }
+puts "views: $total scan flops on the top's chains, [llength $spares] spare flops off them"
 puts "views: wrote $path"

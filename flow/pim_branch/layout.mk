@@ -27,4 +27,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Chains are stitched by location once the cells have their places, and the
 # checks then see the stitched design.
 export POST_GLOBAL_PLACE_TCL = flow/pim_branch/post_global_place.tcl
+# Spare groups join after the chains are stitched and before legalization, so
+# that the start utilization and the chains are the logic's alone.
+export PRE_DETAIL_PLACE_TCL = flow/pim_branch/spares.tcl
 export POST_DETAIL_PLACE_TCL = flow/pim_branch/supply_check.tcl

@@ -43,13 +43,14 @@ for {set chain 0} {$chain < 4} {incr chain} {
     puts "views: chain $chain holds $position flops"
 }
 close $file
-set flops 0
-foreach inst [$block getInsts] {
-    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-        incr flops
-    }
+
+# Check that the chains hold every functional scan flop and no spare
+lassign [scan_flop_census $block] functional spares problems
+if {[llength $problems]} {
+    error "views: [llength $problems] spare flops refused, among them [lindex $problems 0]"
 }
-if {$total != $flops} {
-    error "views: the chains hold $total flops of $flops"
+if {$total != [llength $functional]} {
+    error "views: the chains hold $total flops of [llength $functional]"
 }
+puts "views: $total scan flops on the chains, [llength $spares] spare flops off them"
 puts "views: wrote $path"
