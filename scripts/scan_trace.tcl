@@ -72,8 +72,8 @@ proc trace_scan_chain {block chain} {
 }
 
 # Sort the scan flops into functional flops and spares
-# A spare's name begins with spare_g<group>_. Its D, SCD and SCE must be on its
-# group's low tie net and its outputs must drive nothing, so that a chain flop
+# A spare's name begins with spare_g<group>_. Its D, SCD and SCE must be on
+# its group's low tie nets and its outputs must drive nothing, so that a chain flop
 # named as a spare is refused here, and a spare named as a functional flop is
 # refused by the chain count that follows. Returns {functional spares problems}.
 proc scan_flop_census {block} {
@@ -94,7 +94,7 @@ proc scan_flop_census {block} {
         }
         foreach pin {D SCD SCE} {
             set net [[$inst findITerm $pin] getNet]
-            if {$net eq "NULL" || [$net getName] ne "spare_g${group}_low"} {
+            if {$net eq "NULL" || ![regexp "^spare_g${group}_low_\\d+\$" [$net getName]]} {
                 lappend problems "spare $name has $pin off its group's tie net"
             }
         }

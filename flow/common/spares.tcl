@@ -2,11 +2,16 @@
 
 # Cells of one group, in the order they are laid out
 # A group holds one small change: a register with its enable and next-state
-# logic, a read-data bit or a compare bit.
+# logic, a read-data bit or a compare bit. Its tie cells follow these.
 set ::spare_cells {
     sdfrbp_1 2 nand2_1 4 nor2_1 4 inv_2 2 and2_1 2 or2_1 2 xor2_1 2 mux2_1 2
-    a21oi_1 2 o21ai_1 2 buf_2 2 xnor2_1 1 tielo 1 tiehi 1
+    a21oi_1 2 o21ai_1 2 buf_2 2 xnor2_1 1
 }
+
+# Loads of one tie cell
+# The kit's Liberty limits every net to a fanout of 8, tie nets included, so a
+# group takes one tie cell for each eight inputs that it ties.
+set ::spare_tie_fanout 8
 
 # Largest distance allowed from a logic cell to its nearest group, in um
 # A later change drives a new net from a spare gate over Metal2 to Metal4, and
@@ -112,11 +117,9 @@ proc create_spare_group {group centre clock} {
         }
     }
 
-    # Tie the inputs
-    set low [odb::dbNet_create $block "spare_g${group}_low"]
-    set high [odb::dbNet_create $block "spare_g${group}_high"]
-    [[$block findInst "spare_g${group}_0_tielo"] findITerm L_LO] connect $low
-    [[$block findInst "spare_g${group}_0_tiehi"] findITerm L_HI] connect $high
+    # Sort the inputs by the level that ties them
+    set low {}
+    set high {}
     foreach inst $insts {
         set flop [string match *_sdfrbp_1 [$inst getName]]
         foreach iterm [$inst getITerms] {
@@ -125,10 +128,27 @@ proc create_spare_group {group centre clock} {
             if {$flop && $pin eq "CLK"} {
                 $iterm connect [$clock_port getNet]
             } elseif {$flop && $pin eq "RESET_B"} {
-                $iterm connect $high
+                lappend high $iterm
             } else {
-                $iterm connect $low
+                lappend low $iterm
             }
+        }
+    }
+
+    # Tie them, eight to a tie cell
+    # Tie nets are named after their cell, spare_g3_low_0 for spare_g3_0_tielo.
+    foreach {cell pin level} {tielo L_LO low tiehi L_HI high} {
+        set loads [set $level]
+        set master [$db findMaster sg13g2_$cell]
+        for {set copy 0} {$copy * $::spare_tie_fanout < [llength $loads]} {incr copy} {
+            set tie [odb::dbInst_create $block $master "spare_g${group}_${copy}_$cell"]
+            set net [odb::dbNet_create $block "spare_g${group}_${level}_$copy"]
+            [$tie findITerm $pin] connect $net
+            set first [expr {$copy * $::spare_tie_fanout}]
+            foreach iterm [lrange $loads $first [expr {$first + $::spare_tie_fanout - 1}]] {
+                $iterm connect $net
+            }
+            lappend insts $tie
         }
     }
 
@@ -171,7 +191,7 @@ proc finish_spares {} {
         }
     }
     foreach net [$block getNets] {
-        if {[regexp {^spare_g\d+_(low|high)$} [$net getName]]} {
+        if {[regexp {^spare_g\d+_(low|high)_\d+$} [$net getName]]} {
             $net setDoNotTouch 1
         }
     }
