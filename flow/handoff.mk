@@ -35,6 +35,7 @@ handoff_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # database and GDS, and timed at the grade's period. Each Liberty view is
 # written in a session of its own with only its corner loaded, as the
 # partition's views are, and extracts the SPEF that it reads.
+# The spare list is written from the routed database and read back against it.
 # Each mode's SDC is written for each grade with its port budgets resolved to a
 # register clock pin and its core period fixed, and timed again alone against
 # the project's SDC at that period.
@@ -64,6 +65,8 @@ handoff-pim_branch handoff-forestay_pim: handoff-%: | setup
 		done; \
 	done
 	$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/layout.tcl RUN_LOG_NAME_STEM=layout \
+		HANDOFF_DIR=$(HANDOFF)/$*
+	$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/spares.tcl RUN_LOG_NAME_STEM=spares \
 		HANDOFF_DIR=$(HANDOFF)/$*
 	for grade in $(HANDOFF_GRADES); do \
 		tclsh scripts/handoff/against_signoff.tcl $* $(HANDOFF)/$* $${grade%:*}; \

@@ -187,6 +187,7 @@ side:
 | `LEVEL_slow.lib`, `_typ`, `_fast` | timing view at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C |
 | `LEVEL_slow.spef`, `_typ`, `_fast` | extracted parasitics of the same corners |
 | `LEVEL.v`, `LEVEL.pg.v` | netlist of the final database with its antenna diodes, without and with supplies |
+| `LEVEL_spares.txt` | every spare cell of the level's own logic with its cell, lower-left corner and DEF orientation, group, and the clock port that a spare flop's tree leads back to |
 | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes, with the port budgets counted from a named register clock pin and the core period set as a plain value, so that they read without the sign-off command or the environment; another grade's files carry its name (`LEVEL-122m88.func.sdc`) |
 | `LEVEL_signoff.json`, `LEVEL_signoff.txt` | the report and verdict of the level's whole sign-off run, one pair for each grade (`LEVEL-122m88_signoff.json` from the run `LEVEL-122m88`) |
 | `canceller_timing.rst`, `canceller_timing_122m88.rst` | the top's canceller timing page of each grade, also written to `doc/` |
@@ -197,9 +198,10 @@ same database and GDS and timed at the grade's period, every port's slack
 under each hand-off SDC alone equals its slack under the project's SDC at
 that grade's period at the slow corner, the extracted parasitics and the
 netlist equal those of each grade's sign-off run, the GDS places every cell
-of the netlist, and the supply pins lie on the level's top supply layer
-alone. How to place and connect the block is in Forestay-PIM integration
-notes.
+of the netlist, the supply pins lie on the level's top supply layer alone,
+and the spare list names every spare instance once, each group whole, with
+both flops of a group on one clock tree. How to place and connect the block
+is in Forestay-PIM integration notes.
 
 `build/` holds every result. It can be a link to a cache folder; each stage
 is redone when the content of its inputs changes.
