@@ -202,6 +202,33 @@ test-check-handoff-sdc-period:
 		cat $(HANDOFF_TESTS)/handoff-sdc-period.log; echo "test-check-handoff-sdc-period: FAIL, the check passed the other grade's period"; exit 1; fi
 	$(call handoff_refuses,handoff-sdc-period,core_period is $(WRONG_PERIOD) ns.* port slacks differ)
 
+# A partition database with one spare gate removed
+.PHONY: test-check-handoff-spares
+test-check-handoff-spares:
+	@mkdir -p $(HANDOFF_TESTS)/spares
+	CHECK_SOURCE=build/pim_branch/results/ihp-sg13g2/pim_branch/base/6_final.odb \
+		CHECK_ODB=$(HANDOFF_TESTS)/spare_removed.odb \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/spare_removed.tcl
+	@if $(call handoff_flow,pim_branch) run RUN_SCRIPT=scripts/handoff/spares.tcl RUN_LOG_NAME_STEM=test_spares \
+		SPARES_ODB=$(HANDOFF_TESTS)/spare_removed.odb HANDOFF_DIR=$(HANDOFF_TESTS)/spares \
+		> $(HANDOFF_TESTS)/handoff-spares.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-spares.log; echo "test-check-handoff-spares: FAIL, the check passed a group without a cell"; exit 1; fi
+	$(call handoff_refuses,handoff-spares,group 3 lacks spare_g3_1_nand2_1)
+
+# A top database with an hclk spare flop moved to the clk tree
+.PHONY: test-check-handoff-spare-clock
+test-check-handoff-spare-clock:
+	@mkdir -p $(HANDOFF_TESTS)/spares
+	CHECK_SOURCE=build/forestay_pim/results/ihp-sg13g2/forestay_pim/base/6_final.odb \
+		CHECK_ODB=$(HANDOFF_TESTS)/spare_clock_moved.odb SPARES_LIST=$(HANDOFF)/forestay_pim/forestay_pim_spares.txt \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/spare_clock_moved.tcl
+	@if $(call handoff_flow,forestay_pim) run RUN_SCRIPT=scripts/handoff/spares.tcl RUN_LOG_NAME_STEM=test_spare_clock \
+		SPARES_ODB=$(HANDOFF_TESTS)/spare_clock_moved.odb HANDOFF_DIR=$(HANDOFF_TESTS)/spares \
+		> $(HANDOFF_TESTS)/handoff-spare-clock.log 2>&1; then \
+		cat $(HANDOFF_TESTS)/handoff-spare-clock.log; echo "test-check-handoff-spare-clock: FAIL, the check passed a group on two clocks"; exit 1; fi
+	$(call handoff_refuses,handoff-spare-clock,has flops on more than one clock: spare_g[0-9]*_[01]_sdfrbp_1 on clk and spare_g[0-9]*_[01]_sdfrbp_1 on hclk)
+
 .PHONY: test-handoff
 test-handoff: test-check-handoff-inputs test-check-handoff-abstract test-check-handoff-spef \
-	test-check-handoff-gds test-check-canceller-timing test-check-handoff-sdc test-check-handoff-sdc-period
+	test-check-handoff-gds test-check-canceller-timing test-check-handoff-sdc test-check-handoff-sdc-period \
+	test-check-handoff-spares test-check-handoff-spare-clock

@@ -169,7 +169,7 @@ the installed kit, and every other target depends on it.
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each sign-off run of each grade, by mode, in `runs/` | 6 min |
 | `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page of each grade | about 8 min |
-| `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns | 2 min |
+| `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns, a partition without one spare gate and a top hclk spare flop moved to the clk tree | 3 min |
 | `make pin-order` | the canceller's pin order (Forestay-PIM canceller pin order) from the routed top | 1 min |
 
 `make handoff` reads the finished layouts and whole sign-off runs of both
