@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name]} continue
     set master [[$inst getMaster] getName]
-    if {![regexp {^spare_g(\d+)_(\d+)_(\w+)$} $name -> group copy cell]
+    if {![regexp {^spare_g(0|[1-9]\d*)_(0|[1-9]\d*)_(\w+)$} $name -> group copy cell]
         || ![dict exists $counts $cell] || $copy >= [dict get $counts $cell]} {
         fail "$name ($master) is named as a spare but is no cell of a group"
     }
@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} {
         fail "$name is not placed"
     }
-    dict set groups [scan $group %d] $name $inst
+    dict set groups $group $name $inst
 }
 if {![dict size $groups]} {
     fail "$odb holds no spare cell"
@@ -141,6 +141,18 @@ dict for {group members} $groups {
 dict for {port cells} $depths {
     set cells [lsort -integer $cells]
     puts "handoff: [llength $cells] spare flops on the $port tree, [lindex $cells 0] to [lindex $cells end] tree cells from the port"
+}
+
+# Check the number of hclk groups
+# A level with an hclk port clocks the two band groups nearest the AHB slave by
+# hclk, and every other group by clk.
+set hclk_groups [lsort -integer -unique [lmap {name port} $clocks {
+    if {$port ne "hclk"} continue
+    regsub {^spare_g(\d+)_.*} $name {\1}
+}]]
+set expected [expr {[$block findBTerm hclk] eq "NULL" ? 0 : 2}]
+if {[llength $hclk_groups] != $expected} {
+    fail "expected $expected groups on hclk, found [llength $hclk_groups] ([join $hclk_groups {, }])"
 }
 
 # Write the list
