@@ -1,7 +1,7 @@
 # Partition database with a spare gate removed
 
 # Remove one NAND of group 3
-# The group then holds 28 cells. Spare gates and tie nets are dont_touch,
+# The group is then one cell short. Spare gates and tie nets are dont_touch,
 # which the database refuses to destroy or disconnect, so the marks are
 # cleared first.
 read_db $::env(CHECK_SOURCE)
