@@ -448,12 +448,13 @@ fall before the next request.
 Scan
 ----
 
-Scan is full: every flop of both domains is on a chain, and no chain mixes
-domains. Each partition has four chains, declared as ports in its RTL. The
-top has three chains for its ``clk`` flops and one for its ``hclk`` flops.
-Every chain reaches a top scan port. In the ``shift`` mode ``test_mode`` is 1,
-which releases the core reset synchronizer and enables every clock gate
-through its test input while ``scan_en`` is 1.
+Scan is full: every flop of the logic in both domains is on a chain, and no
+chain mixes domains. The spare flops (Spare cells) are on no chain. Each
+partition has four chains, declared as ports in its RTL. The top has three
+chains for its ``clk`` flops and one for its ``hclk`` flops. Every chain
+reaches a top scan port. In the ``shift`` mode ``test_mode`` is 1, which
+releases the core reset synchronizer and enables every clock gate through
+its test input while ``scan_en`` is 1.
 
 Floorplan
 ---------
@@ -525,3 +526,263 @@ down only about two times between the corners, so hold repair runs with both
 corners and the slow corner sets about 0.7 ns of padding at each macro
 input, beside the macro pins. A_BM is tied high, since a width-split array
 never writes part of a word.
+
+Spare cells
+-----------
+
+From release 1.3 on, both levels carry groups of spare cells, so that a
+later change of function can be made in the metal and via layers while the
+base layers stay as taped out. A group holds the cells of one small change,
+such as a register with its enable and next-state logic, a read-data bit or
+a compare bit. Every group contains the same cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - area of one cell (um²)
+     - area (um²)
+   * - ``sg13g2_sdfrbp_1``, the design's scan flop with reset
+     - 2
+     - 68.9472
+     - 137.8944
+   * - ``sg13g2_nand2_1``
+     - 4
+     - 7.2576
+     - 29.0304
+   * - ``sg13g2_nor2_1``
+     - 4
+     - 7.2576
+     - 29.0304
+   * - ``sg13g2_inv_2``
+     - 2
+     - 7.2576
+     - 14.5152
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 2 each
+     - 9.0720
+     - 36.2880
+   * - ``sg13g2_xor2_1``
+     - 2
+     - 14.5152
+     - 29.0304
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 18.1440
+     - 36.2880
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_buf_2``
+     - 2 each
+     - 9.0720
+     - 54.4320
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - 14.5152
+     - 14.5152
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - 7.2576
+     - 14.5152
+   * - group
+     - 29
+     - 
+     - 395.5392
+
+The areas are those of the kit's standard-cell Liberty.
+
+Connection and clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare is named by its group, its copy within the group (from 0) and its
+cell, as ``spare_g<group>_<copy>_<cell>``. For example
+``spare_g3_1_nand2_1`` is the second NAND2 of group 3. The group's tie cells
+drive two nets of its own, ``spare_g<group>_low`` and
+``spare_g<group>_high``. Every gate input is on the low net. A flop's D, SCD
+and SCE are on the low net and its RESET_B is on the high net. No spare
+input is tied straight to a rail, and every spare output is left
+unconnected.
+
+The spare flops are sinks of their clock's tree, so a register added later
+in metal is already balanced and neither tree has to change. They are
+clocked by ``clk``, except in the two groups of the top band that lie
+nearest the centre of the AHB slave's placed cells (``u_ahb_slave``). Those
+two groups are clocked by ``hclk``, so that a change in the slave or in the
+``hclk`` half of the register crossing finds flops in its own domain and
+adds no crossing. In the current layout they are ``g8`` and ``g9``, the
+middle two groups of the band's north row, under the AHB pins.
+
+The gates, the ties and the tie nets are ``dont_touch``, so that no repair
+sizes, buffers or removes them. The flops are not, because the tree builder
+stops on a ``dont_touch`` sink (ODB-0370), and the repair must leave them
+at their size. The spare flops are on no scan chain, since their outputs
+drive nothing. Every scan script and check of the flow leaves out the
+``spare_*`` instances by name and counts them separately. The chains
+therefore hold the logic's flops alone, in the same lengths as in release
+1.2.
+
+Spread
+~~~~~~
+
+Every standard cell of a logic region must lie within 250 um (Manhattan) of
+a group's centre. A new wire from a spare gate is then at most about 250 um
+long on Metal2 to Metal4, the longest wire that the slack of the register
+bank's paths absorbs. The grids are laid out to 240 um, so that legalization
+can move a group's centre by up to 10 um.
+
+Each region is found in the database by its rows and takes an even grid of
+columns by rows over its box. The farthest point of such a box lies half a
+pitch from the nearest centre in both directions, so a grid reaches half the
+column pitch plus half the row pitch. A narrow region of width w and length
+L takes one column of n groups, the fewest that keep the rows' edges within
+reach, n = ceil(L / (2 (240 - w/2))).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - region
+     - box (um)
+     - groups
+     - pitch (um)
+     - reach (um)
+   * - ``pim_branch``
+     - band, full-width rows from y 238.14 to 827.82 um, with the rows
+       beside the accumulator (x 894.72 to 1,326.72 um) up to y 899.64 um
+     - 1,311.36 x 661.50
+     - 6 x 3, ``g0`` to ``g17``
+     - 218.56 x 220.50
+     - 219.5
+   * - ``pim_branch``
+     - south-east corner, rows from x 894.72 to 1,326.72 um and y 15.12 to
+       238.14 um
+     - 432.00 x 223.02
+     - 2 x 1, ``g18`` and ``g19``
+     - 216.00 x 223.02
+     - 219.5
+   * - ``forestay_pim``
+     - band, full-width rows from y 4,309.20 to 4,747.68 um
+     - 1,440.96 x 438.48
+     - 6 x 2, ``g0`` to ``g11``
+     - 240.16 x 219.24
+     - 229.7
+   * - ``forestay_pim``
+     - east channel, rows from x 1,363.20 to 1,445.76 um and y 15.12 to
+       4,309.20 um
+     - 82.56 x 4,294.08
+     - 1 x 11, ``g12`` to ``g22``
+     - 82.56 x 390.37
+     - 236.5
+
+Groups are numbered west to east along each grid row, from the south row to
+the north row, and a level's band is numbered first. The accumulator
+(256x32) is shorter than the arrays, so the band's rows continue north
+beside it in the partition's east third, and the band's grid spans those
+rows too. The channel takes ceil(4,294.08 / (2 x (240 - 41.28))) = 11
+groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare area (um²)
+     - share of the level's cell area at release 1.2's sign-off
+     - added clock sinks
+   * - ``pim_branch``, each copy
+     - 20
+     - 7,910.78
+     - 1.9% of 416,425 um²
+     - 40 on ``clk``
+   * - ``forestay_pim``
+     - 23
+     - 9,097.40
+     - 2.6% of 344,395 um²
+     - 42 on ``clk``, 4 on ``hclk``
+
+The four partition copies are placed from one master, so each carries the
+same 20 groups. In the partition the spares add 0.58 points to the
+utilization after its start (7,910.78 um² over the 1,358,201 um² core). The
+block gains 206 clock sinks in all, and its power at the testbench's
+workload is expected within about 1% of release 1.2's.
+
+The top's west margin (rows from x 4.80 to 17.28 um) and south margin (rows
+from y 3.78 to 15.12 um) get no group. They hold only the stream and scan
+port buffers and their antenna diodes, and the west margin's rows are 12.48
+um wide, narrower than a spare flop (18.24 um). A change to a port's logic
+is made where the port's signal is used, in the top band or in a partition,
+so the spread check leaves both margins out by region, with that reason.
+
+Changes from the spare-cell plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two grids differ from Forestay-PIM spare cells, Spread. Both changes come
+from measuring the planned grids against the placed cells of release 1.2's
+routed databases (built at commit 2e29b89), and both keep the 250 um rule.
+
+The spare-cell plan laid the partition's 6 x 3 grid over the band alone,
+from y 236.70 to 829.08 um. That grid leaves a tie cell at (1,108.8, 894.0)
+um, in the rows beside the accumulator, 272.3 um from every group. The
+band's grid is therefore stretched north over those rows to y 899.64 um, and
+the partition keeps its 20 groups.
+
+The spare-cell plan put 9 groups in the top's channel at a pitch of about
+480 um. That pitch keeps the channel's centre line within 240 um of a group,
+but leaves out the channel's half width of 41.28 um. The top therefore has
+11 channel groups and 23 groups in all, in place of 21:
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel groups
+     - pitch (um)
+     - reach of the grid (um)
+     - farthest logic cell of release 1.2's routed top (um)
+   * - 9, as planned
+     - 477.12
+     - 279.8
+     - 276.3, a buffer at (1,366.08, 1,445.85)
+   * - 10
+     - 429.41
+     - 256.0
+     - 246.6
+   * - 11
+     - 390.37
+     - 236.5
+     - 234.4
+
+Flow
+~~~~
+
+The groups are created in the flow's hook before detailed placement
+(``PRE_DETAIL_PLACE_TCL``), after global placement and after the scan chains
+are stitched. The start utilization (53% within one point) and the chains
+are therefore the logic's alone, and the placement check in CI, which runs
+on the globally placed partition, sees no spare. Spare flops made in the
+global placement hook would fail that check as scan flops on no chain, and
+spare flops made before stitching would be stitched with SCE tied low and
+break their chains.
+
+A group's cells are laid out in three rows around its centre, and detailed
+placement then legalizes them together with their neighbours. At the top the
+hook first releases the band's fence. The clock tree then takes the spare
+flops as sinks.
+
+Base layers and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+The base layers are every layer below Metal1, together with the cells' own
+shapes, the fill and the decaps. A later change keeps them as taped out and
+edits only the wiring on Metal1 and above and the vias. Its sign-off
+configuration holds it to this with a ``[frozen]`` table that keeps
+``base_layers`` (Forestay-PIM integration notes, Changes in metal).
+
+``make check-spares`` reads the routed database of each level and reports,
+for every group, its cells by type, place and clock. It is part of
+``make signoff-own``, and it fails on any of the following:
+
+* a missing spare cell,
+* a spare input on a net other than its group's tie nets,
+* a spare output with a load,
+* a spare in a scan chain,
+* a spare flop off the tree of its clock,
+* a standard cell of a logic region more than 250 um from every group.
