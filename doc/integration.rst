@@ -292,13 +292,14 @@ ports is specified in Forestay-PIM interface, Resets.
 Scan
 ----
 
-Scan is full. Every flop is on one of 20 chains, and no chain mixes the two
-clock domains. Chain 4b + k is chain k of ``u_branch<b>``. To shift, you
-drive ``clk`` and ``hclk`` at 25 MHz (40 ns), hold ``test_mode`` and
-``scan_en`` at 1 and hold ``rst_n`` and ``hresetn`` high. Each chain shifts
-on the rising edge of its clock, and none inverts its data. In functional
-operation you must tie ``test_mode`` and ``scan_en`` to 0, and ``scan_out``
-then carries no information.
+Scan is full. Every flop of the logic is on one of 20 chains, and no chain
+mixes the two clock domains. The spare flops (Changes in metal) are on no
+chain. Chain 4b + k is chain k of ``u_branch<b>``. To shift, you drive
+``clk`` and ``hclk`` at 25 MHz (40 ns), hold ``test_mode`` and ``scan_en``
+at 1 and hold ``rst_n`` and ``hresetn`` high. Each chain shifts on the
+rising edge of its clock, and none inverts its data. In functional operation
+you must tie ``test_mode`` and ``scan_en`` to 0, and ``scan_out`` then
+carries no information.
 
 .. list-table::
    :header-rows: 1
@@ -443,6 +444,111 @@ them is wider than 2.5 um and they run side by side for over 50 um. Your
 TopMetal2 near the block's north and south edges must keep it beside the
 block's 8 um straps. The block's straps are held to it by the
 project's TopMetal2 spacing check.
+
+Changes in metal
+----------------
+
+From release 1.3 on, both levels carry groups of spare cells over their
+logic (Forestay-PIM plan, Spare cells), so that a change of function after
+tape-out can be made in the metal layers alone. Such a change keeps the
+base layers as taped out. These are every layer below Metal1, together with
+the cells' own shapes, the fill and the decaps. The change edits only the
+wiring on Metal1 and above and the vias, within its level's signal layers
+(Routing over the block). The spare flops are already sinks of their clock
+trees, so using one changes neither tree nor the insertion delays given in
+Clocks.
+
+Finding a group
+~~~~~~~~~~~~~~~
+
+Every logic cell lies within 250 um of a group's centre, so you take the
+spares for a change from the group nearest the logic that it changes. The
+hand-off's spare list gives every spare of each level with its instance,
+cell, place, group and clock, as read from the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - regions
+     - clock of the spare flops
+   * - ``pim_branch``
+     - ``g0`` to ``g19``
+     - the logic band and the south-east corner
+     - ``clk``
+   * - ``forestay_pim``
+     - ``g0`` to ``g22``
+     - the top band and the east channel
+     - ``hclk`` in the two band groups nearest the AHB slave (``g8`` and
+       ``g9`` in the current layout), ``clk`` in the others
+
+A spare is named ``spare_g<group>_<copy>_<cell>``, and its group's tie nets
+are ``spare_g<group>_low`` and ``spare_g<group>_high``. In a session on the
+routed database you find a group by a query on these names:
+
+.. code-block:: tcl
+
+   get_cells spare_g14_*
+   get_nets {spare_g14_low spare_g14_high}
+
+The partition's spares are in the partition's own database. Because the four
+copies are placed from one master, a change in the partition is made once
+and applies to all four. The top's west and south margins hold only port
+buffers and diodes and have no group. A change to a port's logic is made
+where the port's signal is used, in the top band or in a partition.
+
+Using spare gates
+~~~~~~~~~~~~~~~~~
+
+Move each input that the change uses from its tie net to its new net,
+connect the output to its loads, and leave every unused input on its tie
+net. The gates, the ties and the tie nets are ``dont_touch``, and the
+database refuses to connect or disconnect a pin of a ``dont_touch`` cell or
+net. Your change script must therefore clear the flag (``setDoNotTouch 0``)
+on each spare that it rewires and on that group's tie nets, and set it
+again on the tie nets afterwards. A cell that the change takes out of the
+function stays where it is, because the base layers keep every cell. Its
+output is left unconnected and its inputs are tied, so that none floats.
+
+Using spare flops
+~~~~~~~~~~~~~~~~~
+
+A spare flop is connected like a gate, and it must also join a scan chain of
+its own clock, so that full scan still holds. A ``clk`` flop joins one of
+its partition's four chains or one of the top's chains 16 to 18, and an
+``hclk`` flop joins chain 19. Insert it at a link that does not follow a
+synchronizer's first stage, to avoid a second load on that stage. The first
+stages are ``meta`` in ``pim_sync``, ``stage1`` in ``pim_reset_sync`` and
+the core-in-reset flag ``reset_seen`` in ``pim_reg_cdc``.
+
+At the chosen link, the net that fed the next flop's SCD drives the new
+flop's SCD instead, the next flop's SCD is moved to the new flop's Q, and
+the new flop's SCE is moved from the tie net to the scan enable net of its
+neighbours. RESET_B stays on the high tie net unless the register needs the
+reset of its domain. The chain is then one flop longer than in the table
+under Scan, so the scan chain order views must be traced again from the
+changed database, and the scan shift simulation must shift every chain
+through in its new length.
+
+Signing off a change
+~~~~~~~~~~~~~~~~~~~~
+
+A change in metal is a script on the released routed database of its level.
+Any RTL or testbench change goes with it as a patch in ``eco/``, which
+``make`` applies to a copy, so that the released RTL and scripts still
+rebuild the released database. The change has a sign-off configuration of
+its own, with the specification's limits, its own targets and a
+``[frozen]`` table. The table's start is the level's routed database as
+released, and its ``keep`` list names ``base_layers``. The sign-off
+command's frozen check then fails on any cell that was added, removed,
+resized or moved, and on any change to the fill. Equivalence is checked
+against the patched RTL, resynthesized.
+
+``make check-spares`` (Forestay-PIM plan, Spare cells) shows on the
+released databases that every group is complete and unused. On the changed
+database it reports each spare that the change used, because those now
+break its connection rules, and every other spare must still pass.
 
 What was not checked
 --------------------
