@@ -483,14 +483,15 @@ cell, place, group and clock, as read from the routed database.
      - ``hclk`` in the two band groups nearest the AHB slave (``g8`` and
        ``g9`` in the current layout), ``clk`` in the others
 
-A spare is named ``spare_g<group>_<copy>_<cell>``, and its group's tie nets
-are ``spare_g<group>_low`` and ``spare_g<group>_high``. In a session on the
+A spare is named ``spare_g<group>_<copy>_<cell>``, and each tie cell drives
+a net named after it (``spare_g14_low_3`` for ``spare_g14_3_tielo``, at most
+eight inputs each). In a session on the
 routed database you find a group by a query on these names:
 
 .. code-block:: tcl
 
    get_cells spare_g14_*
-   get_nets {spare_g14_low spare_g14_high}
+   get_nets spare_g14_*
 
 The partition's spares are in the partition's own database. Because the four
 copies are placed from one master, a change in the partition is made once

@@ -579,14 +579,18 @@ a compare bit. Every group contains the same cells:
      - 1
      - 14.5152
      - 14.5152
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - 1 each
+   * - ``sg13g2_tielo``
+     - 8
      - 7.2576
-     - 14.5152
+     - 58.0608
+   * - ``sg13g2_tiehi``
+     - 1
+     - 7.2576
+     - 7.2576
    * - group
-     - 29
+     - 36
      - 
-     - 395.5392
+     - 446.3424
 
 The areas are those of the kit's standard-cell Liberty.
 
@@ -595,12 +599,14 @@ Connection and clocks
 
 A spare is named by its group, its copy within the group (from 0) and its
 cell, as ``spare_g<group>_<copy>_<cell>``. For example
-``spare_g3_1_nand2_1`` is the second NAND2 of group 3. The group's tie cells
-drive two nets of its own, ``spare_g<group>_low`` and
-``spare_g<group>_high``. Every gate input is on the low net. A flop's D, SCD
-and SCE are on the low net and its RESET_B is on the high net. No spare
-input is tied straight to a rail, and every spare output is left
-unconnected.
+``spare_g3_1_nand2_1`` is the second NAND2 of group 3. Every gate input is
+tied low, and a flop's D, SCD and SCE are tied low and its RESET_B high.
+That is 58 inputs low and 2 high. The kit's Liberty limits every net to a
+fanout of 8, tie nets included, so the group has one tie cell for each eight
+inputs, eight ``sg13g2_tielo`` and one ``sg13g2_tiehi``. Each tie cell
+drives a net named after it, ``spare_g3_low_0`` for ``spare_g3_0_tielo`` and
+``spare_g3_high_0`` for ``spare_g3_0_tiehi``. No spare input is tied
+straight to a rail, and every spare output is left unconnected.
 
 The spare flops are sinks of their clock's tree, so a register added later
 in metal is already balanced and neither tree has to change. They are
@@ -690,18 +696,18 @@ groups.
      - added clock sinks
    * - ``pim_branch``, each copy
      - 20
-     - 7,910.78
-     - 1.9% of 416,425 um²
+     - 8,926.85
+     - 2.1% of 416,425 um²
      - 40 on ``clk``
    * - ``forestay_pim``
      - 23
-     - 9,097.40
-     - 2.6% of 344,395 um²
+     - 10,265.88
+     - 3.0% of 344,395 um²
      - 42 on ``clk``, 4 on ``hclk``
 
 The four partition copies are placed from one master, so each carries the
-same 20 groups. In the partition the spares add 0.58 points to the
-utilization after its start (7,910.78 um² over the 1,358,201 um² core). The
+same 20 groups. In the partition the spares add 0.66 points to the
+utilization after its start (8,926.85 um² over the 1,358,201 um² core). The
 block gains 206 clock sinks in all, and its power at the testbench's
 workload is expected within about 1% of release 1.2's.
 
@@ -715,9 +721,19 @@ so the spread check leaves both margins out by region, with that reason.
 Changes from the spare-cell plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two grids differ from Forestay-PIM spare cells, Spread. Both changes come
-from measuring the planned grids against the placed cells of release 1.2's
-routed databases (built at commit 2e29b89), and both keep the 250 um rule.
+The group and two grids differ from Forestay-PIM spare cells (Spare group,
+Spread). The grid changes come from measuring the planned grids against the
+placed cells of release 1.2's routed databases (the release gate's build of
+commit 8a7d7df, the same databases as the build of record), and both keep
+the 250 um rule.
+
+The planned group has one tie cell of each kind, so its low net would carry
+58 loads. The kit's Liberty sets a fanout limit of 8 on every pin that gives
+none of its own, the tie cells among them, and the sign-off command's
+electrical check holds IHP nets to it, so the group takes eight
+``sg13g2_tielo`` and one ``sg13g2_tiehi``. It has 36 cells and 446 um² in
+place of 29 and 396 um². This follows from the limit as the sign-off
+command's help states it, and was not first seen failing in a run.
 
 The spare-cell plan laid the partition's 6 x 3 grid over the band alone,
 from y 236.70 to 829.08 um. That grid leaves a tie cell at (1,108.8, 894.0)
