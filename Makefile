@@ -302,7 +302,9 @@ test-check-pin-order:
 	@echo "test-check-pin-order: PASS, the pin order refused the moved pins"
 
 # Pictures for the records
-# Small layout pictures of the routed levels, committed under runs/.
+# Small layout pictures of the routed levels, committed under runs/. The
+# pictures of the spare groups read the hand-off's spare lists, so they follow
+# make handoff.
 LAYER_PROPS := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
 .PHONY: pictures
 pictures: | setup
@@ -310,3 +312,7 @@ pictures: | setup
 		-rd layers=$(LAYER_PROPS) -rd png=runs/pim_branch_routed.png -rd width=600 -rd height=475
 	klayout -zz -r flow/forestay_pim/picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
 		-rd layers=$(LAYER_PROPS) -rd png=runs/forestay_pim_routed.png
+	klayout -zz -r scripts/spares/picture.py -rd gds=$(BRANCH_RESULTS)/6_final.gds -rd layers=$(LAYER_PROPS) \
+		-rd spares=build/handoff/pim_branch/pim_branch_spares.txt -rd png=runs/pim_branch_spares.png -rd width=600 -rd height=475
+	klayout -zz -r scripts/spares/picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd layers=$(LAYER_PROPS) \
+		-rd spares=build/handoff/forestay_pim/forestay_pim_spares.txt -rd png=runs/forestay_pim_spares.png -rd width=480 -rd height=1500
