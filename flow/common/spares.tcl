@@ -84,11 +84,47 @@ proc rows_for_reach {box} {
     return [expr {int(ceil(($y_max - $y_min) / (2.0 * $along)))}]
 }
 
+# Cells of a group, with or without its flops, ties included
+# Returns a list of cell and count pairs in the order they are laid out.
+proc spare_group_cells {with_flops} {
+    set db [ord::get_db]
+    set cells {}
+    set low 0
+    set high 0
+    foreach {cell count} $::spare_cells {
+        set master [$db findMaster sg13g2_$cell]
+        if {$master eq "NULL"} {
+            error "spares: no master sg13g2_$cell"
+        }
+        set flop [expr {[$master findMTerm CLK] ne "NULL"}]
+        if {$flop && !$with_flops} continue
+        lappend cells $cell $count
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            if {$flop && $pin eq "CLK"} continue
+            if {$flop && $pin eq "RESET_B"} {
+                incr high $count
+            } else {
+                incr low $count
+            }
+        }
+    }
+    set fanout $::spare_tie_fanout
+    foreach {cell loads} [list tielo $low tiehi $high] {
+        if {$loads} {
+            lappend cells $cell [expr {($loads + $fanout - 1) / $fanout}]
+        }
+    }
+    return $cells
+}
+
 # Create one group around a centre
 # The cells are laid out side by side in three rows around the centre, and the
 # detailed placer then legalizes them with their neighbours. Every input is
 # tied to the group's own tie cells: the flops' reset high, all else low. Every
-# output is left unconnected. The flops are sinks of their clock's tree.
+# output is left unconnected. The flops are sinks of their clock's tree. A
+# group whose clock is none has no flops.
 proc create_spare_group {group centre clock} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -96,18 +132,19 @@ proc create_spare_group {group centre clock} {
     set site [[lindex [$block getRows] 0] getSite]
     set site_width [$site getWidth]
     set row_height [$site getHeight]
-    set clock_port [$block findBTerm $clock]
-    if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
-        error "spares: no $clock port net for group $group"
+    set with_flops [expr {$clock ne "none"}]
+    if {$with_flops} {
+        set clock_port [$block findBTerm $clock]
+        if {$clock_port eq "NULL" || [$clock_port getNet] eq "NULL"} {
+            error "spares: no $clock port net for group $group"
+        }
     }
 
-    # Create the cells
+    # Create the gates and flops
     set insts {}
-    foreach {cell count} $::spare_cells {
+    foreach {cell count} [spare_group_cells $with_flops] {
+        if {$cell in {tielo tiehi}} continue
         set master [$db findMaster sg13g2_$cell]
-        if {$master eq "NULL"} {
-            error "spares: no master sg13g2_$cell"
-        }
         for {set copy 0} {$copy < $count} {incr copy} {
             set name "spare_g${group}_${copy}_$cell"
             if {[$block findInst $name] ne "NULL"} {

@@ -85,8 +85,14 @@ foreach centre $band_centres {
     create_spare_group $group $centre [expr {$group in $hclk_groups ? "hclk" : "clk"}]
     incr group
 }
+# Leave the channel's groups without flops
+# The channel's rows reach 4.3 mm south of the band. With flops there, the
+# tree of the band's registers had to reach them too, and its depth grew from
+# 9 to 21 buffers and its latency from 2.6 to 3.2 ns to 4.3 to 9.3 ns. A
+# register that a change needs goes in the band or in a partition, where the
+# channel's repeaters lead.
 foreach centre [grid_centres $channel 1 $channel_groups] {
-    create_spare_group $group $centre clk
+    create_spare_group $group $centre none
     incr group
 }
 finish_spares
