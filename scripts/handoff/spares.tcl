@@ -21,36 +21,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "handoff: $design spare list from $odb"
 
-# Count the cells of a group
-# Every input of the group's gates and flops but a flop's clock is tied, a
-# flop's reset high and all else low, with one tie cell for each eight.
-set low 0
-set high 0
-foreach {cell count} $::spare_cells {
-    set master [[ord::get_db] findMaster sg13g2_$cell]
-    if {$master eq "NULL"} {
-        fail "no master sg13g2_$cell"
-    }
-    set flop [expr {[$master findMTerm CLK] ne "NULL"}]
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
-        set pin [$mterm getName]
-        if {$flop && $pin eq "CLK"} continue
-        if {$flop && $pin eq "RESET_B"} {
-            incr high $count
-        } else {
-            incr low $count
-        }
-    }
-}
-set fanout $::spare_tie_fanout
-set group_cells [concat $::spare_cells \
-    tielo [expr {($low + $fanout - 1) / $fanout}] tiehi [expr {($high + $fanout - 1) / $fanout}]]
+# Cells of a group, with its flops and without them
+set full_cells [spare_group_cells 1]
+set bare_cells [spare_group_cells 0]
 
 # Sort the spare instances into groups
 # A name that does not parse as spare_g<group>_<copy>_<cell> for a cell of the
 # group is refused, so that no spare_* instance is left out of the list.
-set counts [dict create {*}$group_cells]
+set counts [dict create {*}$full_cells]
 set groups {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -72,25 +50,50 @@ if {![dict size $groups]} {
     fail "$odb holds no spare cell"
 }
 
+# Find the east edge of the partitions
+# At the top, the groups east of every partition stand in the channel and
+# have no flops. Every other group has them.
+set stack_east ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "pim_branch"} {
+        set east [[$inst getBBox] xMax]
+        if {$stack_east eq "" || $east > $stack_east} {
+            set stack_east $east
+        }
+    }
+}
+
 # Check that the groups run from 0 and each holds its cells
 set group_count [dict size $groups]
-set group_size [tcl::mathop::+ {*}[dict values $counts]]
+set group_cells {}
+set bare_groups {}
 for {set group 0} {$group < $group_count} {incr group} {
     if {![dict exists $groups $group]} {
         fail "group $group has no cell, though $group_count groups should be numbered from 0"
     }
-    foreach {cell count} $group_cells {
+    set west [lindex [lsort -integer [lmap inst [dict values [dict get $groups $group]] {[$inst getBBox] xMin}]] 0]
+    if {$stack_east ne "" && $west >= $stack_east} {
+        dict set group_cells $group $bare_cells
+        lappend bare_groups $group
+    } else {
+        dict set group_cells $group $full_cells
+    }
+    set size 0
+    foreach {cell count} [dict get $group_cells $group] {
+        incr size $count
         for {set copy 0} {$copy < $count} {incr copy} {
             if {![dict exists $groups $group spare_g${group}_${copy}_$cell]} {
                 fail "group $group lacks spare_g${group}_${copy}_$cell"
             }
         }
     }
-    if {[dict size [dict get $groups $group]] != $group_size} {
-        fail "group $group holds [dict size [dict get $groups $group]] cells, not $group_size"
+    if {[dict size [dict get $groups $group]] != $size} {
+        fail "group $group holds [dict size [dict get $groups $group]] cells, not $size"
     }
 }
-puts "handoff: $group_count groups of $group_size cells, [dict get $counts tielo] tielo and [dict get $counts tiehi] tiehi among them"
+set full_size [tcl::mathop::+ {*}[dict values [dict create {*}$full_cells]]]
+set bare_size [tcl::mathop::+ {*}[dict values [dict create {*}$bare_cells]]]
+puts "handoff: [expr {$group_count - [llength $bare_groups]}] groups of $full_size cells and [llength $bare_groups] channel groups of $bare_size cells without flops"
 
 # Trace a clock pin back to its port
 # Walks from the pin's net to the driver of each net in turn, through buffers
@@ -157,7 +160,7 @@ dict for {group members} $groups {
         dict lappend depths $port $cells
         dict lappend group_clocks $port $name
     }
-    if {[dict size $group_clocks] != 1} {
+    if {[dict size $group_clocks] > 1} {
         set found [lmap port [lsort [dict keys $group_clocks]] {
             string cat [join [dict get $group_clocks $port] {, }] " on $port"
         }]
@@ -201,7 +204,7 @@ if {[llength $partitions]} {
 puts $file "# instance cell x_um y_um orientation group clock"
 set rows 0
 for {set group 0} {$group < $group_count} {incr group} {
-    foreach {cell count} $group_cells {
+    foreach {cell count} [dict get $group_cells $group] {
         for {set copy 0} {$copy < $count} {incr copy} {
             set name spare_g${group}_${copy}_$cell
             set inst [dict get $groups $group $name]
