@@ -7,7 +7,8 @@ severity, the fix now in the specification, and the test or run that covers
 it. Rows R1 to R7 and S1 to S3 come from that review. Row S4 was found
 later, in sign-off timing after the move to the kit's current standard-cell
 Liberty. Rows G1 to G5 come from the review of the faster grade's plan
-(Forestay-PIM plan, Core clock grades). Test names are runs of the
+(Forestay-PIM plan, Core clock grades), and rows P1 to P3 from the review of
+the plan of the spare cells (Forestay-PIM plan, Spare cells). Test names are runs of the
 top-level testbench (``+test=NAME``, and
 ``+test=case +case=NAME`` written ``case=NAME``); run records are in
 ``runs/``.
@@ -196,3 +197,42 @@ top-level testbench (``+test=NAME``, and
        ``forestay_pim-122m88``).
      - the levels item of each top run (run record Builds of the faster
        grade, sign-off)
+   * - P1
+     - Every scan script and check picks scan flops by the cell pattern
+       ``sg13g2_sdf*`` and expects each on a chain. With 40 spare
+       ``sg13g2_sdfrbp_1`` off the chains, the partition's and the top's
+       layout views stop. Made in the global placement hook, the spares fail
+       CI's placement check. Made before stitching, they are stitched with SCE
+       tied low and break their chains.
+     - high
+     - The spares are created before detailed placement, after the chains are
+       stitched. Every scan script and check leaves out ``spare_*`` by name
+       and counts the spares on their own, and a spare flop must sit on its
+       group's tie nets with nothing on its outputs.
+     - scan shift through every chain at release 1.2's lengths (run record
+       Builds with spare cells, own checks), and ``make test-scan-exclusion``
+   * - P2
+     - The partition's band between the macro rows is 592 um tall, and
+       standard cells also stand in its south-east corner, about 395 um from
+       the nearest group of a 6 x 4 grid. At the top, four channel groups
+       cover about 1,670 of the channel's 4,290 um, and the west and south
+       margins' port buffers lie 570 to over 1,000 um from any group.
+     - medium
+     - The partition takes 6 x 3 groups over the band and the rows beside the
+       accumulator, and 2 in the corner. The channel takes 11 groups. The
+       margins hold only port buffers and diodes and are left out of the
+       check by region, with that reason.
+     - ``make check-spares`` on both routed levels, with the largest distance
+       of each region (run record Builds with spare cells)
+   * - P3
+     - A change in the AHB slave that needs one more state bit finds only
+       ``clk`` spare flops, so the new bit is an unsynchronized crossing.
+       Stitching a used spare into the nearest chain can put a ``clk`` flop
+       on the ``hclk`` chain, or after a synchronizer's first stage.
+     - medium
+     - The flops of the two band groups nearest the AHB slave are clocked by
+       ``hclk``. A used spare flop is stitched into a chain of its own clock,
+       at a link that does not follow a synchronizer's first stage
+       (Forestay-PIM integration notes, Changes in metal).
+     - ``make check-spares`` naming each spare flop's clock, and the
+       hand-off's spare lists (run record Builds with spare cells)
