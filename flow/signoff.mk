@@ -25,6 +25,16 @@ OWN_ANTENNA = status=0; \
 	done; \
 	[ $$status -eq 0 ]
 
+# Spare groups at both levels, each level run even when the other fails
+# SPARES_ODB_PIM_BRANCH and SPARES_ODB_FORESTAY_PIM name other databases than
+# the routed ones.
+SPARES_CHECK = $(OPENROAD) -exit -no_init -no_splash -threads 1 scripts/signoff/spares.tcl
+OWN_SPARES = status=0; \
+	for level in pim_branch forestay_pim; do \
+		SPARES_LEVEL=$$level $(SPARES_CHECK) || status=1; \
+	done; \
+	[ $$status -eq 0 ]
+
 .PHONY: check-scan-shift check-scan-shift-pim_branch check-scan-shift-forestay_pim
 check-scan-shift:
 	@$(OWN_SCAN_SHIFT)
@@ -48,6 +58,13 @@ check-antenna:
 
 check-antenna-pim_branch check-antenna-forestay_pim: check-antenna-%:
 	tclsh scripts/signoff/antenna.tcl $*
+
+.PHONY: check-spares check-spares-pim_branch check-spares-forestay_pim
+check-spares:
+	@$(OWN_SPARES)
+
+check-spares-pim_branch check-spares-forestay_pim: check-spares-%:
+	SPARES_LEVEL=$* $(SPARES_CHECK)
 
 # All own checks
 # Every check runs even when an earlier one fails, and the last line sums up.
@@ -83,6 +100,8 @@ signoff-own:
 	$(call own_run,targets,$(OWN_TARGETS))
 	$(call own_run,antenna-pim_branch,tclsh scripts/signoff/antenna.tcl pim_branch)
 	$(call own_run,antenna-forestay_pim,tclsh scripts/signoff/antenna.tcl forestay_pim)
+	$(call own_run,spares-pim_branch,SPARES_LEVEL=pim_branch $(SPARES_CHECK))
+	$(call own_run,spares-forestay_pim,SPARES_LEVEL=forestay_pim $(SPARES_CHECK))
 	@echo "signoff-own: $$(paste -sd, $(OWN_WORK)/summary.txt | sed 's/,/, /g')"
 	@! grep -q FAIL $(OWN_WORK)/summary.txt
 
@@ -191,9 +210,60 @@ test-check-antenna-deck: $(ANTENNA_PLATE)
 		echo "test-check-antenna-deck: FAIL, the check failed for another reason"; exit 1; }
 	@echo "test-check-antenna-deck: PASS, the check refused the changed deck"
 
+# Spare groups with one fault each
+# Each fault is made by tests/cases/spare_faults.tcl on the routed database of
+# its level, or on the one that SPARES_ODB_PIM_BRANCH or SPARES_ODB_FORESTAY_PIM
+# names. The check's lines of each group's cells are left out of the shown
+# log.
+SPARES_ODB_PIM_BRANCH ?= $(BRANCH_RESULTS)/6_final.odb
+SPARES_ODB_FORESTAY_PIM ?= $(TOP_RESULTS)/6_final.odb
+SPARE_FAULTS := removed input output chain clock-tie clock-hclk reach resized flop-dont-touch gate-dont-touch
+SPARE_TESTS := $(addprefix test-check-spares-,$(SPARE_FAULTS))
+SPARES_TEST_WORK := $(OWN_TESTS)/spares
+SPARES_TEST_LEVEL = pim_branch
+SPARES_TEST_ODB = $(SPARES_ODB_$(if $(filter pim_branch,$(SPARES_TEST_LEVEL)),PIM_BRANCH,FORESTAY_PIM))
+
+test-check-spares-removed: SPARES_TEST_WHAT = a missing NOR gate
+test-check-spares-removed: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, g4 lacks spare_g4_1_nor2_1$$
+test-check-spares-input: SPARES_TEST_WHAT = a NAND input on a functional net
+test-check-spares-input: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare_g7_0_nand2_1 B is on [^ ]*, not on a spare_g7_low_\* net$$
+test-check-spares-output: SPARES_TEST_WHAT = a loaded inverter output
+test-check-spares-output: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare_g2_0_inv_2 Y drives 1 load, among them [^ ]*/A$$
+test-check-spares-chain: SPARES_TEST_WHAT = a spare flop on a scan chain
+test-check-spares-chain: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare_g0_0_sdfrbp_1 is on scan chain 1$$
+test-check-spares-clock-tie: SPARES_TEST_WHAT = a spare flop clocked from its tie
+test-check-spares-clock-tie: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare_g5_1_sdfrbp_1 CLK is on no clock tree: spare_g5_low_0 is driven by spare_g5_0_tielo (sg13g2_tielo)$$
+test-check-spares-clock-hclk: SPARES_TEST_LEVEL = forestay_pim
+test-check-spares-clock-hclk: SPARES_TEST_WHAT = a clk group's flop on the hclk tree
+test-check-spares-clock-hclk: SPARES_TEST_EXPECT = ^spares: forestay_pim: FAIL, spare_g0_0_sdfrbp_1 CLK is on the hclk tree, expected clk$$
+test-check-spares-reach: SPARES_TEST_WHAT = the band's west end out of reach
+test-check-spares-reach: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, band: [0-9]* logic cells lie over 250 um from every group
+test-check-spares-resized: SPARES_TEST_WHAT = a resized spare flop
+test-check-spares-resized: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare_g5_1_sdfrbp_1 is sg13g2_sdfrbp_2, not sg13g2_sdfrbp_1$$
+test-check-spares-flop-dont-touch: SPARES_TEST_WHAT = a dont_touch spare flop
+test-check-spares-flop-dont-touch: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare flop spare_g6_0_sdfrbp_1 is dont_touch$$
+test-check-spares-gate-dont-touch: SPARES_TEST_WHAT = a spare gate without dont_touch
+test-check-spares-gate-dont-touch: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spare_g6_0_xor2_1 is not dont_touch$$
+
+.PHONY: test-check-spares $(SPARE_TESTS)
+test-check-spares: $(SPARE_TESTS)
+
+$(SPARE_TESTS): test-check-spares-%:
+	@mkdir -p $(SPARES_TEST_WORK)
+	SPARES_FAULT=$* SPARES_SOURCE=$(SPARES_TEST_ODB) SPARES_BAD=$(SPARES_TEST_WORK)/$*.odb \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/spare_faults.tcl
+	@if SPARES_LEVEL=$(SPARES_TEST_LEVEL) SPARES_ODB_PIM_BRANCH=$(SPARES_TEST_WORK)/$*.odb \
+		SPARES_ODB_FORESTAY_PIM=$(SPARES_TEST_WORK)/$*.odb $(SPARES_CHECK) > $(SPARES_TEST_WORK)/$*.log 2>&1; then \
+		grep -v "^spares: [a-z_]*: g[0-9]*: " $(SPARES_TEST_WORK)/$*.log; \
+		echo "test-check-spares-$*: FAIL, the check passed $(SPARES_TEST_WHAT)"; exit 1; fi
+	@grep -v "^spares: [a-z_]*: g[0-9]*: " $(SPARES_TEST_WORK)/$*.log
+	@grep -q "$(SPARES_TEST_EXPECT)" $(SPARES_TEST_WORK)/$*.log || { \
+		echo "test-check-spares-$*: FAIL, the check failed for another reason"; exit 1; }
+	@echo "test-check-spares-$*: PASS, the check refused $(SPARES_TEST_WHAT)"
+
 .PHONY: test-signoff-own
 test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets test-check-tm2 \
-	test-check-antenna test-check-antenna-deck
+	test-check-antenna test-check-antenna-deck test-check-spares
 
 # Worst paths of the sign-off runs, for the run records
 # Writes runs/RUN_worst_paths.rst for both levels' runs of each grade in

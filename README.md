@@ -164,7 +164,7 @@ the installed kit, and every other target depends on it.
 | `make timing-classes` | both levels' layouts in `build/` timed at 8.138 ns, every endpoint under the grade's margin classed, with the worst path of each class (run record Release layout at 122.88 MHz) | 10 min |
 | `make partition-runs` | the partition's own bench at both clocks | 1 min |
 | `make test-bench-pattern` | both benches fed the 117.5 MHz pattern on the 122.88 MHz clock, and a period without a pattern, which they must refuse | 1 min |
-| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, and antenna ratios of both GDS with the stricter deck | about 50 min |
+| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and the spare groups of both routed levels (`make check-spares`) | about 50 min |
 | `make test-signoff-own` | each own check fed a bad input, which it must refuse | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each sign-off run of each grade, by mode, in `runs/` | 6 min |
