@@ -302,16 +302,29 @@ proc driver_through_buffers {net} {
     }
     return {none {}}
 }
+
+# Leave out the spare flops
+# Spares (spare_*) are left out by name and counted apart. The census refuses
+# a spare that is tied or loaded like a functional flop, and the chain check
+# below one that is named like a functional flop.
+source [file join [file dirname [info script]] scan_trace.tcl]
+lassign [scan_flop_census $block] functional spares problems
+foreach problem $problems {
+    fail_each "spare flops refused" $problem
+}
+
+# Check the functional flops' enables, and that no plain flop is left
 set scan_flops {}
 set no_enable {}
+foreach inst $functional {
+    dict set scan_flops [$inst getId] 0
+    if {[driver_through_buffers [[$inst findITerm SCE] getNet]] ne {port scan_en}} {
+        lappend no_enable [$inst getName]
+    }
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match sg13g2_sdf* $master]} {
-        dict set scan_flops [$inst getId] 0
-        if {[driver_through_buffers [[$inst findITerm SCE] getNet]] ne {port scan_en}} {
-            lappend no_enable [$inst getName]
-        }
-    } elseif {[string match sg13g2_df* $master]} {
+    if {[string match sg13g2_df* $master]} {
         fail_each "plain flops" "[$inst getName] ($master)"
     }
 }
@@ -326,7 +339,6 @@ if {[dict size $scan_flops] == 0} {
 # Scan chains
 # Four chains run from scan_in[k] to scan_out[k] without inversion, every scan
 # flop lies on exactly one of them, and their lengths differ by one at most.
-source [file join [file dirname [info script]] scan_trace.tcl]
 set lengths {}
 for {set chain 0} {$chain < 4} {incr chain} {
     lassign [trace_scan_chain $block $chain] flops end
@@ -354,7 +366,8 @@ if {$unchained} {
 if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
     fail "chain lengths $lengths differ by more than one"
 }
-puts "floorplan: [dict size $scan_flops] scan flops on chains of [join $lengths {, }]"
+puts "floorplan: [dict size $scan_flops] scan flops on chains of [join $lengths {, }],\
+    [llength $spares] spare flops left out"
 
 if {$failures} {
     puts "floorplan: FAIL, $failures problems"
