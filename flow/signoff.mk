@@ -261,9 +261,59 @@ $(SPARE_TESTS): test-check-spares-%:
 		echo "test-check-spares-$*: FAIL, the check failed for another reason"; exit 1; }
 	@echo "test-check-spares-$*: PASS, the check refused $(SPARES_TEST_WHAT)"
 
+# Spare exclusion of the scan scripts
+# Each database goes through the partition's own views script, in a flow work
+# folder of its own. As built it must pass. A spare flop named like a
+# functional one must stop the chain count, and a chain flop named like a spare
+# must stop the census.
+SCAN_EXCLUSION_ODB ?= $(SPARES_ODB_PIM_BRANCH)
+SCAN_EXCLUSION_WORK := $(OWN_TESTS)/scan_exclusion
+SCAN_EXCLUSION_RESULTS := $(SCAN_EXCLUSION_WORK)/results/ihp-sg13g2/pim_branch/base
+SCAN_EXCLUSION_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(BRANCH_CONFIG) WORK_HOME=$(SCAN_EXCLUSION_WORK) NUM_CORES=2 \
+	BRANCH_FILE_LIST=$(BRANCH_FILE_LIST)
+SCAN_EXCLUSION_FAULTS := spare-as-functional functional-as-spare
+SCAN_EXCLUSION_TESTS := $(addprefix test-scan-exclusion-,control $(SCAN_EXCLUSION_FAULTS))
+
+# Write one case and run the views script on it
+define scan_exclusion_views
+	@mkdir -p $(SCAN_EXCLUSION_RESULTS) $(SCAN_EXCLUSION_WORK)/views_$(1)
+	EXCLUSION_FAULT=$(1) EXCLUSION_SOURCE=$(SCAN_EXCLUSION_ODB) EXCLUSION_BAD=$(SCAN_EXCLUSION_RESULTS)/$(1).odb \
+		$(OPENROAD) -exit -no_init -no_splash -threads 1 tests/cases/scan_exclusion.tcl
+	@echo "test-scan-exclusion-$(1): views of $(1).odb, log $(SCAN_EXCLUSION_WORK)/$(1).log"
+	@if $(SCAN_EXCLUSION_FLOW) run RUN_SCRIPT=flow/pim_branch/views_layout.tcl RUN_LOG_NAME_STEM=views_$(1) \
+		VIEWS_STAGE=$(1) VIEWS_DIR=$(SCAN_EXCLUSION_WORK)/views_$(1) > $(SCAN_EXCLUSION_WORK)/$(1).log 2>&1; then \
+		echo pass > $(SCAN_EXCLUSION_WORK)/$(1).status; else echo fail > $(SCAN_EXCLUSION_WORK)/$(1).status; fi
+	@grep -E "^views: |^Error" $(SCAN_EXCLUSION_WORK)/$(1).log || true
+endef
+
+test-scan-exclusion-spare-as-functional: SCAN_EXCLUSION_WHAT = a spare flop named like a functional one
+test-scan-exclusion-spare-as-functional: SCAN_EXCLUSION_EXPECT = views: the chains hold [0-9]* flops of [0-9]*$$
+test-scan-exclusion-functional-as-spare: SCAN_EXCLUSION_WHAT = a chain flop named like a spare
+test-scan-exclusion-functional-as-spare: SCAN_EXCLUSION_EXPECT = views: 1 spare flops refused, among them spare spare_g0_2_sdfrbp_1 has D, SCD, SCE off its group's tie nets and drives a load on Q$$
+
+.PHONY: test-scan-exclusion $(SCAN_EXCLUSION_TESTS)
+test-scan-exclusion: $(SCAN_EXCLUSION_TESTS)
+
+test-scan-exclusion-control:
+	$(call scan_exclusion_views,control)
+	@grep -q pass $(SCAN_EXCLUSION_WORK)/control.status || { \
+		echo "test-scan-exclusion-control: FAIL, the views stopped on the database as built"; exit 1; }
+	@grep -q "^views: [0-9]* scan flops on the chains, 40 spare flops off them$$" $(SCAN_EXCLUSION_WORK)/control.log || { \
+		echo "test-scan-exclusion-control: FAIL, the views did not count 40 spare flops"; exit 1; }
+	@echo "test-scan-exclusion-control: PASS, the views passed the database as built"
+
+$(addprefix test-scan-exclusion-,$(SCAN_EXCLUSION_FAULTS)): test-scan-exclusion-%:
+	$(call scan_exclusion_views,$*)
+	@if grep -q pass $(SCAN_EXCLUSION_WORK)/$*.status; then \
+		echo "test-scan-exclusion-$*: FAIL, the views passed $(SCAN_EXCLUSION_WHAT)"; exit 1; fi
+	@grep -q "$(SCAN_EXCLUSION_EXPECT)" $(SCAN_EXCLUSION_WORK)/$*.log || { \
+		echo "test-scan-exclusion-$*: FAIL, the views stopped for another reason"; exit 1; }
+	@echo "test-scan-exclusion-$*: PASS, the views refused $(SCAN_EXCLUSION_WHAT)"
+
 .PHONY: test-signoff-own
 test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets test-check-tm2 \
-	test-check-antenna test-check-antenna-deck test-check-spares
+	test-check-antenna test-check-antenna-deck test-check-spares test-scan-exclusion
 
 # Worst paths of the sign-off runs, for the run records
 # Writes runs/RUN_worst_paths.rst for both levels' runs of each grade in

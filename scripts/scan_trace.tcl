@@ -75,7 +75,8 @@ proc trace_scan_chain {block chain} {
 # A spare's name begins with spare_g<group>_. Its D, SCD and SCE must be on
 # its group's low tie nets and its outputs must drive nothing, so that a chain flop
 # named as a spare is refused here, and a spare named as a functional flop is
-# refused by the chain count that follows. Returns {functional spares problems}.
+# refused by the chain count that follows. Returns {functional spares problems},
+# with one problem for each refused flop.
 proc scan_flop_census {block} {
     set functional {}
     set spares {}
@@ -92,17 +93,31 @@ proc scan_flop_census {block} {
             lappend problems "$name is named as a spare but in no group"
             continue
         }
+        set untied {}
         foreach pin {D SCD SCE} {
             set net [[$inst findITerm $pin] getNet]
             if {$net eq "NULL" || ![regexp "^spare_g${group}_low_\\d+\$" [$net getName]]} {
-                lappend problems "spare $name has $pin off its group's tie net"
+                lappend untied $pin
             }
         }
-        foreach pin {Q Q_N} {
-            set net [[$inst findITerm $pin] getNet]
-            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
-                lappend problems "spare $name drives a load on $pin"
+        set loaded {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+                lappend loaded [[$iterm getMTerm] getName]
             }
+        }
+
+        # Give one line for each refused flop
+        set reasons {}
+        if {[llength $untied]} {
+            lappend reasons "has [join $untied {, }] off its group's tie nets"
+        }
+        if {[llength $loaded]} {
+            lappend reasons "drives a load on [join $loaded {, }]"
+        }
+        if {[llength $reasons]} {
+            lappend problems "spare $name [join $reasons { and }]"
         }
     }
     return [list $functional $spares $problems]

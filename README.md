@@ -165,7 +165,7 @@ the installed kit, and every other target depends on it.
 | `make partition-runs` | the partition's own bench at both clocks | 1 min |
 | `make test-bench-pattern` | both benches fed the 117.5 MHz pattern on the 122.88 MHz clock, and a period without a pattern, which they must refuse | 1 min |
 | `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and the spare groups of both routed levels (`make check-spares`) | about 50 min |
-| `make test-signoff-own` | each own check fed a bad input, which it must refuse | minutes |
+| `make test-signoff-own` | each own check fed a bad input, which it must refuse, and the scan scripts' spare exclusion fed a spare named like a functional flop and the reverse (`make test-scan-exclusion`) | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each sign-off run of each grade, by mode, in `runs/` | 6 min |
 | `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page of each grade | about 8 min |
