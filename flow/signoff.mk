@@ -217,7 +217,8 @@ test-check-antenna-deck: $(ANTENNA_PLATE)
 # log.
 SPARES_ODB_PIM_BRANCH ?= $(BRANCH_RESULTS)/6_final.odb
 SPARES_ODB_FORESTAY_PIM ?= $(TOP_RESULTS)/6_final.odb
-SPARE_FAULTS := removed input output chain clock-tie clock-hclk reach resized flop-dont-touch gate-dont-touch
+SPARE_FAULTS := removed input output chain clock-tie clock-hclk channel-flop reach resized flop-dont-touch \
+	gate-dont-touch
 SPARE_TESTS := $(addprefix test-check-spares-,$(SPARE_FAULTS))
 SPARES_TEST_WORK := $(OWN_TESTS)/spares
 SPARES_TEST_LEVEL = pim_branch
@@ -236,6 +237,9 @@ test-check-spares-clock-tie: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, spa
 test-check-spares-clock-hclk: SPARES_TEST_LEVEL = forestay_pim
 test-check-spares-clock-hclk: SPARES_TEST_WHAT = a clk group's flop on the hclk tree
 test-check-spares-clock-hclk: SPARES_TEST_EXPECT = ^spares: forestay_pim: FAIL, spare_g0_0_sdfrbp_1 CLK is on the hclk tree, expected clk$$
+test-check-spares-channel-flop: SPARES_TEST_LEVEL = forestay_pim
+test-check-spares-channel-flop: SPARES_TEST_WHAT = a flop in a channel group
+test-check-spares-channel-flop: SPARES_TEST_EXPECT = ^spares: forestay_pim: FAIL, g12 holds cells outside the plan: spare_g12_0_sdfrbp_1$$
 test-check-spares-reach: SPARES_TEST_WHAT = the band's west end out of reach
 test-check-spares-reach: SPARES_TEST_EXPECT = ^spares: pim_branch: FAIL, band: [0-9]* logic cells lie over 250 um from every group
 test-check-spares-resized: SPARES_TEST_WHAT = a resized spare flop

@@ -33,25 +33,33 @@ set logic_cells {
 set group_count [dict get {pim_branch 20 forestay_pim 23} $level]
 set reach 250.0
 
-# Count the tie cells of a group
+# List the cells of a group, with or without its flops
 # The kit's Liberty holds every net to a fanout of 8, tie nets too, so a group
 # has one tielo for each eight inputs tied low and one tiehi for each eight
 # flop resets.
 set tie_fanout 8
-set tied {low 0 high 0}
-foreach {cell count} $logic_cells {
-    foreach mterm [[[ord::get_db] findMaster sg13g2_$cell] getMTerms] {
-        if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
-        if {$cell eq "sdfrbp_1" && [$mterm getName] eq "CLK"} continue
-        dict incr tied [expr {$cell eq "sdfrbp_1" && [$mterm getName] eq "RESET_B" ? "high" : "low"}] $count
+proc group_cells {with_flops} {
+    set cells {}
+    set tied {low 0 high 0}
+    foreach {cell count} $::logic_cells {
+        if {$cell eq "sdfrbp_1" && !$with_flops} continue
+        lappend cells $cell $count
+        foreach mterm [[[ord::get_db] findMaster sg13g2_$cell] getMTerms] {
+            if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+            if {$cell eq "sdfrbp_1" && [$mterm getName] eq "CLK"} continue
+            dict incr tied [expr {$cell eq "sdfrbp_1" && [$mterm getName] eq "RESET_B" ? "high" : "low"}] $count
+        }
     }
+    foreach {cell level} {tielo low tiehi high} {
+        set ties [expr {([dict get $tied $level] + $::tie_fanout - 1) / $::tie_fanout}]
+        if {$ties} {
+            lappend cells $cell $ties
+        }
+    }
+    return $cells
 }
-set group_cells [concat $logic_cells [list \
-    tielo [expr {([dict get $tied low] + $tie_fanout - 1) / $tie_fanout}] \
-    tiehi [expr {([dict get $tied high] + $tie_fanout - 1) / $tie_fanout}]]]
-set group_size [tcl::mathop::+ {*}[dict values $group_cells]]
-puts "$check: $level: $group_count groups expected, each of $group_size cells:\
-    [join [lmap {cell count} $group_cells {list $count $cell}] {, }]"
+set full_cells [group_cells 1]
+set bare_cells [group_cells 0]
 
 # Record a failure of one kind, to be listed at the end
 set failures {}
@@ -83,123 +91,6 @@ foreach inst [$block getInsts] {
         continue
     }
     dict lappend groups $group $inst
-}
-
-# Match every group against the plan
-set expected {}
-for {set group 0} {$group < $group_count} {incr group} {
-    set missing {}
-    foreach {cell count} $group_cells {
-        for {set copy 0} {$copy < $count} {incr copy} {
-            set name "spare_g${group}_${copy}_$cell"
-            dict set expected $name $cell
-            if {[$block findInst $name] eq "NULL"} {
-                lappend missing $name
-            }
-        }
-    }
-    if {[llength $missing] == $group_size} {
-        failure missing "g$group lacks all [llength $missing] cells"
-    } elseif {[llength $missing]} {
-        failure missing "g$group lacks [join $missing {, }]"
-    }
-}
-dict for {group insts} $groups {
-    foreach inst $insts {
-        if {![dict exists $expected [$inst getName]]} {
-            failure extra "[$inst getName] is no cell of the level's $group_count groups"
-        }
-    }
-}
-if {[dict size $groups] != $group_count} {
-    failure count "[dict size $groups] groups, expected $group_count"
-}
-
-# Check each spare's cell, dont_touch and tie nets
-# Flops stay free of dont_touch because the tree builder stops on a
-# dont_touch sink, and the repair must still leave them unsized.
-dict for {name cell} $expected {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    regexp {^spare_g(\d+)_(\d+)_} $name -> group copy
-    set flop [expr {$cell eq "sdfrbp_1"}]
-    set master [[$inst getMaster] getName]
-    if {$master ne "sg13g2_$cell"} {
-        failure resized "$name is $master, not sg13g2_$cell"
-    }
-    if {![$inst isPlaced]} {
-        failure placement "$name is not placed"
-    }
-    if {$flop && [$inst isDoNotTouch]} {
-        failure dont_touch "spare flop $name is dont_touch"
-    } elseif {!$flop && ![$inst isDoNotTouch]} {
-        failure dont_touch "$name is not dont_touch"
-    }
-    foreach iterm [$inst getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set net [$iterm getNet]
-        if {[$iterm isInputSignal]} {
-            if {$flop && $pin eq "CLK"} continue
-            set tie [expr {$flop && $pin eq "RESET_B" ? "high" : "low"}]
-            if {$net eq "NULL"} {
-                failure tie "$name $pin is unconnected, not on a spare_g${group}_${tie}_* net"
-            } elseif {![regexp "^spare_g${group}_${tie}_\\d+\$" [$net getName]]} {
-                failure tie "$name $pin is on [$net getName], not on a spare_g${group}_${tie}_* net"
-            }
-        } elseif {[$iterm isOutputSignal] && $cell in {tielo tiehi}} {
-            set tie "spare_g${group}_[expr {$cell eq "tielo" ? "low" : "high"}]_$copy"
-            if {$net eq "NULL" || [$net getName] ne $tie} {
-                failure tie "$name $pin does not drive $tie"
-            }
-        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
-            set loads [lmap port [$net getBTerms] {$port getName}]
-            foreach load [$net getITerms] {
-                if {$load ne $iterm} {
-                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
-                }
-            }
-            if {[llength $loads]} {
-                set count [llength $loads]
-                failure output "$name $pin drives $count [expr {$count == 1 ? "load" : "loads"}], among them [lindex $loads 0]"
-            }
-        }
-    }
-}
-
-# Check that each tie net has its own tie and ties its group alone
-for {set group 0} {$group < $group_count} {incr group} {
-    foreach {cell level_name} {tielo low tiehi high} {
-        for {set copy 0} {$copy < [dict get $group_cells $cell]} {incr copy} {
-            set tie "spare_g${group}_${level_name}_$copy"
-            set net [$block findNet $tie]
-            if {$net eq "NULL"} {
-                failure tie "g$group has no net $tie"
-                continue
-            }
-            if {![$net isDoNotTouch]} {
-                failure dont_touch "$tie is not dont_touch"
-            }
-            set inputs 0
-            foreach iterm [$net getITerms] {
-                set inst [[$iterm getInst] getName]
-                set pin [[$iterm getMTerm] getName]
-                if {[$iterm isOutputSignal] && $inst ne "spare_g${group}_${copy}_$cell"} {
-                    failure tie "$tie is driven by $inst/$pin as well"
-                } elseif {[$iterm isInputSignal] && ![string match "spare_g${group}_*" $inst]} {
-                    failure output "$tie also drives $inst/$pin"
-                }
-                if {[$iterm isInputSignal]} {
-                    incr inputs
-                }
-            }
-            foreach port [$net getBTerms] {
-                failure output "$tie also drives port [$port getName]"
-            }
-            if {$inputs > $tie_fanout} {
-                failure tie "$tie ties $inputs inputs, over $tie_fanout"
-            }
-        }
-    }
 }
 
 # Trace the scan chains from every scan_in port
@@ -314,11 +205,15 @@ dict for {group insts} $groups {
 }
 
 # Choose each group's clock
-# At the top the two band groups nearest the AHB slave's cells take hclk,
-# the rest clk. The partition is all clk.
+# At the top the two band groups nearest the AHB slave's cells take hclk, the
+# rest of the band clk, and the channel's groups have no flops. The partition
+# is all clk. A group with no cell left is judged as one with flops.
 set clocks {}
-dict for {group point} $centres {
+for {set group 0} {$group < $group_count} {incr group} {
     dict set clocks $group clk
+    if {[dict exists $centres $group] && [region_of [dict get $centres $group] $regions] eq "east channel"} {
+        dict set clocks $group none
+    }
 }
 if {$level eq "forestay_pim"} {
     set slave {}
@@ -348,6 +243,140 @@ if {$level eq "forestay_pim"} {
     puts [format "$check: $level: u_ahb_slave's %d cells centred at %s um, nearest band groups %s" \
         [llength $slave] [place [list $slave_x $slave_y]] \
         [join [lmap entry [lrange $distances 0 2] {format "g%d at %.1f um" {*}$entry}] {, }]]
+}
+
+# Report the groups expected
+set bare_count [llength [lsearch -all [dict values $clocks] none]]
+puts "$check: $level: $group_count groups expected, [expr {$group_count - $bare_count}] with flops and $bare_count without"
+foreach {kind cells} [list with $full_cells without $bare_cells] {
+    if {$kind eq "without" && !$bare_count} continue
+    puts "$check: $level: a group $kind flops holds [tcl::mathop::+ {*}[dict values $cells]] cells:\
+        [join [lmap {cell count} $cells {list $count $cell}] {, }]"
+}
+
+# Match every group against the plan
+set expected {}
+set cell_lists {}
+for {set group 0} {$group < $group_count} {incr group} {
+    dict set cell_lists $group [expr {[dict get $clocks $group] eq "none" ? $bare_cells : $full_cells}]
+    set group_size [tcl::mathop::+ {*}[dict values [dict get $cell_lists $group]]]
+    set missing {}
+    foreach {cell count} [dict get $cell_lists $group] {
+        for {set copy 0} {$copy < $count} {incr copy} {
+            set name "spare_g${group}_${copy}_$cell"
+            dict set expected $name $cell
+            if {[$block findInst $name] eq "NULL"} {
+                lappend missing $name
+            }
+        }
+    }
+    if {[llength $missing] == $group_size} {
+        failure missing "g$group lacks all [llength $missing] cells"
+    } elseif {[llength $missing]} {
+        failure missing "g$group lacks [join $missing {, }]"
+    }
+}
+foreach group [lsort -integer [dict keys $groups]] {
+    set extra {}
+    foreach inst [dict get $groups $group] {
+        if {![dict exists $expected [$inst getName]]} {
+            lappend extra [$inst getName]
+        }
+    }
+    if {[llength $extra]} {
+        failure extra "g$group holds cells outside the plan: [join [lsort $extra] {, }]"
+    }
+}
+if {[dict size $groups] != $group_count} {
+    failure count "[dict size $groups] groups, expected $group_count"
+}
+
+# Check each spare's cell, dont_touch and tie nets
+# Flops stay free of dont_touch because the tree builder stops on a
+# dont_touch sink, and the repair must still leave them unsized.
+dict for {name cell} $expected {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    regexp {^spare_g(\d+)_(\d+)_} $name -> group copy
+    set flop [expr {$cell eq "sdfrbp_1"}]
+    set master [[$inst getMaster] getName]
+    if {$master ne "sg13g2_$cell"} {
+        failure resized "$name is $master, not sg13g2_$cell"
+    }
+    if {![$inst isPlaced]} {
+        failure placement "$name is not placed"
+    }
+    if {$flop && [$inst isDoNotTouch]} {
+        failure dont_touch "spare flop $name is dont_touch"
+    } elseif {!$flop && ![$inst isDoNotTouch]} {
+        failure dont_touch "$name is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            if {$flop && $pin eq "CLK"} continue
+            set tie [expr {$flop && $pin eq "RESET_B" ? "high" : "low"}]
+            if {$net eq "NULL"} {
+                failure tie "$name $pin is unconnected, not on a spare_g${group}_${tie}_* net"
+            } elseif {![regexp "^spare_g${group}_${tie}_\\d+\$" [$net getName]]} {
+                failure tie "$name $pin is on [$net getName], not on a spare_g${group}_${tie}_* net"
+            }
+        } elseif {[$iterm isOutputSignal] && $cell in {tielo tiehi}} {
+            set tie "spare_g${group}_[expr {$cell eq "tielo" ? "low" : "high"}]_$copy"
+            if {$net eq "NULL" || [$net getName] ne $tie} {
+                failure tie "$name $pin does not drive $tie"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL"} {
+            set loads [lmap port [$net getBTerms] {$port getName}]
+            foreach load [$net getITerms] {
+                if {$load ne $iterm} {
+                    lappend loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                }
+            }
+            if {[llength $loads]} {
+                set count [llength $loads]
+                failure output "$name $pin drives $count [expr {$count == 1 ? "load" : "loads"}], among them [lindex $loads 0]"
+            }
+        }
+    }
+}
+
+# Check that each tie net has its own tie and ties its group alone
+dict for {group cells} $cell_lists {
+    foreach {cell level_name} {tielo low tiehi high} {
+        set ties [expr {[dict exists $cells $cell] ? [dict get $cells $cell] : 0}]
+        for {set copy 0} {$copy < $ties} {incr copy} {
+            set tie "spare_g${group}_${level_name}_$copy"
+            set net [$block findNet $tie]
+            if {$net eq "NULL"} {
+                failure tie "g$group has no net $tie"
+                continue
+            }
+            if {![$net isDoNotTouch]} {
+                failure dont_touch "$tie is not dont_touch"
+            }
+            set inputs 0
+            foreach iterm [$net getITerms] {
+                set inst [[$iterm getInst] getName]
+                set pin [[$iterm getMTerm] getName]
+                if {[$iterm isOutputSignal] && $inst ne "spare_g${group}_${copy}_$cell"} {
+                    failure tie "$tie is driven by $inst/$pin as well"
+                } elseif {[$iterm isInputSignal] && ![string match "spare_g${group}_*" $inst]} {
+                    failure output "$tie also drives $inst/$pin"
+                }
+                if {[$iterm isInputSignal]} {
+                    incr inputs
+                }
+            }
+            foreach port [$net getBTerms] {
+                failure output "$tie also drives port [$port getName]"
+            }
+            if {$inputs > $tie_fanout} {
+                failure tie "$tie ties $inputs inputs, over $tie_fanout"
+            }
+        }
+    }
 }
 
 # Follow an input pin back to its port
@@ -387,7 +416,8 @@ proc port_behind {iterm} {
 
 # Check each spare flop's clock
 dict for {group clock} $clocks {
-    for {set copy 0} {$copy < [dict get $group_cells sdfrbp_1]} {incr copy} {
+    if {$clock eq "none"} continue
+    for {set copy 0} {$copy < [dict get $full_cells sdfrbp_1]} {incr copy} {
         set inst [$block findInst "spare_g${group}_${copy}_sdfrbp_1"]
         if {$inst eq "NULL"} continue
         set root [port_behind [$inst findITerm CLK]]
@@ -406,9 +436,10 @@ dict for {group clock} $clocks {
 # by its origin.
 foreach group [lsort -integer [dict keys $centres]] {
     set insts [dict get $groups $group]
-    puts "$check: $level: g$group on [dict get $clocks $group], centre [place [dict get $centres $group]] um,\
-        [llength $insts] cells"
-    foreach {cell count} $group_cells {
+    set clock [dict get $clocks $group]
+    puts "$check: $level: g$group [expr {$clock eq "none" ? "without flops" : "on $clock"}],\
+        centre [place [dict get $centres $group]] um, [llength $insts] cells"
+    foreach {cell count} [dict get $cell_lists $group] {
         set origins {}
         for {set copy 0} {$copy < $count} {incr copy} {
             set inst [$block findInst "spare_g${group}_${copy}_$cell"]
@@ -551,8 +582,13 @@ if {[llength $failures]} {
     puts "$check: FAIL, $level: $count [expr {$count == 1 ? "failure" : "failures"}] ([join $kinds {, }])"
     exit 1
 }
-set flops [dict get $group_cells sdfrbp_1]
+set flops [dict get $full_cells sdfrbp_1]
+set clk [llength [lsearch -all [dict values $clocks] clk]]
 set hclk [llength [lsearch -all [dict values $clocks] hclk]]
-puts [format "$check: PASS, $level: %d groups of %d cells, %d flops on clk and %d on hclk,\
-    every logic cell within %.1f um of a group" \
-    $group_count $group_size [expr {$flops * ($group_count - $hclk)}] [expr {$flops * $hclk}] $farthest]
+set bare [expr {$group_count - $clk - $hclk}]
+set groups_text "[expr {$clk + $hclk}] groups of [tcl::mathop::+ {*}[dict values $full_cells]] cells"
+if {$bare} {
+    append groups_text " and $bare of [tcl::mathop::+ {*}[dict values $bare_cells]] without flops"
+}
+puts [format "$check: PASS, $level: %s, %d flops on clk and %d on hclk, every logic cell within %.1f um of a group" \
+    $groups_text [expr {$flops * $clk}] [expr {$flops * $hclk}] $farthest]

@@ -145,6 +145,14 @@ switch $fault {
         set dbu [expr {double([$block getDbUnitsPerMicron])}]
         puts [format "spare_faults: group 0 moved by (%.2f, %.2f) um onto group 1" [expr {$dx / $dbu}] [expr {$dy / $dbu}]]
     }
+    channel-flop {
+        # Add a flop to the first channel group, beside its NAND gate
+        set gate [spare spare_g12_0_nand2_1]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_sdfrbp_1] spare_g12_0_sdfrbp_1]
+        $inst setLocation {*}[$gate getLocation]
+        $inst setPlacementStatus PLACED
+        puts "spare_faults: spare_g12_0_sdfrbp_1 added beside spare_g12_0_nand2_1"
+    }
     resized {
         # Resize a flop of group 5
         set inst [spare spare_g5_1_sdfrbp_1]
