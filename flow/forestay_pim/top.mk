@@ -114,13 +114,26 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.inputs
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	touch $@
 
+# Antenna mend on the routed top
+# A gate that the ECO's diode rounds left over the antenna limit is sized up
+# and its nets are routed again. With no gate over it, the database stands,
+# so the stage can run again on its own output.
+TOP_MEND_INPUTS = flow/forestay_pim/antenna_mend.tcl flow/forestay_pim/fastroute.tcl
+
+$(TOP_STAMPS)/mend.inputs: FORCE
+	$(call content_stamp,$(TOP_MEND_INPUTS))
+
+$(TOP_STAMPS)/mend.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/mend.inputs
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/antenna_mend.tcl RUN_LOG_NAME_STEM=5_4_antenna
+	touch $@
+
 # Final database, netlist, parasitics and GDS with the partitions merged
 TOP_FINAL_INPUTS = $(BRANCH_GDS)
 
 $(TOP_STAMPS)/final.inputs: FORCE
 	$(call content_stamp,$(TOP_FINAL_INPUTS))
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.inputs
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/mend.done $(TOP_STAMPS)/final.inputs
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds
@@ -144,7 +157,7 @@ $(TOP_STAMPS)/layout_views.done: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/layout_v
 		-rd layers=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp -rd png=$(TOP_VIEWS_DIR)/forestay_pim.png
 	touch $@
 
-.PHONY: top-views top-synth top-gpl top-place top-cts top-grt top-route top-eco top-final
+.PHONY: top-views top-synth top-gpl top-place top-cts top-grt top-route top-eco top-mend top-final
 top-views: $(TOP_STAMPS)/views.done
 top-synth: $(TOP_STAMPS)/synth.done
 top-gpl: $(TOP_STAMPS)/gpl.done
@@ -153,4 +166,5 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-eco: $(TOP_STAMPS)/eco.done
+top-mend: $(TOP_STAMPS)/mend.done
 top-final: $(TOP_STAMPS)/final.done $(TOP_STAMPS)/layout_views.done
