@@ -1,0 +1,93 @@
+Builds with spare cells
+=======================
+
+Release 1.3 is release 1.2's layout of both levels with groups of spare
+cells added before detailed placement (Forestay-PIM plan, Spare cells).
+Every build below started from release 1.2's RTL, floorplan, limits and
+flow, closed at 8.138 ns, in a build folder of its own. The starting point
+is the layout of record of release 1.2, and each figure is given against it.
+
+Partition
+---------
+
+Commit 88856b3, with synthesis and the stages up to global placement equal
+to release 1.2's. The spare script found the band and the corner by their
+row runs and laid out 20 groups:
+
+.. code-block:: text
+
+   spares: band from 238.14 to 827.82 um, to 899.64 um beside the accumulator
+   spares: band, 6 x 3 groups over 1311.36 x 661.50 um, every point within 219.5 um
+   spares: corner, 2 x 1 groups over 432.00 x 223.02 um, every point within 219.5 um
+   spares: 20 groups
+
+Legalization moved no cell by more than 25.1 um, the same as without the
+spares. The clock tree took the 40 spare flops as sinks of ``clk``, whose
+register tree grew from 227 to 267 sinks and from 38 to 62 clusters, since
+the spares lie away from the functional ``clk`` registers. The chains are
+release 1.2's in length (468, 468, 468 and 467 flops) and in order: the
+traced chain order views of both builds are the same line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - with spares
+   * - after the tree, setup / fast hold (placement estimate)
+     - -0.014 / +0.100
+     - -0.006 / +0.099
+   * - global route, setup / fast hold
+     - -0.085 / +0.102
+     - -0.098 / +0.104
+   * - routed and extracted, before the ECO, setup / fast hold
+     - +0.160 / +0.026
+     - +0.099 / +0.036
+   * - the ECO
+     - nothing to repair
+     - nothing to repair
+   * - sign-off at 8.51 ns, setup / hold
+     - +0.616 / +0.026
+     - +0.675 / +0.036
+   * - sign-off at 8.138 ns, setup / hold
+     - +0.244 / +0.026
+     - +0.303 / +0.036
+   * - utilization after detailed placement, without / with the spares
+     - 55.43%
+     - 55.43% / 56.09%
+   * - cell area at sign-off (spares)
+     - 416,425 um²
+     - 428,229 um² (8,927 um²)
+   * - placed cells at sign-off (spares)
+     - 31,424
+     - 32,192 (720)
+   * - power at the workload, 117.5 / 122.88 MHz
+     - 35.02 / 36.42 mW
+     - 36.66 / 38.14 mW (+4.7%)
+   * - IR drop VSS / VDD, 117.5 MHz
+     - 0.124% / 0.095%
+     - 0.112% / 0.095%
+   * - IR drop VSS / VDD, 122.88 MHz
+     - 0.129% / 0.099%
+     - 0.117% / 0.099%
+
+Utilization and areas are from ``scripts/spares/areas.tcl`` on the
+``3_5_place_dp`` and ``6_final`` databases. Setup at 8.138 ns keeps +0.303
+ns against the target of +0.08 ns, and hold +0.036 ns against +0.025 ns.
+
+Power rose 1.64 mW (4.7%), against the plan's estimate of about 1%. The
+sign-off command's power check lists every instance, and summed by kind the
+clock buffers went from 8.37 to 9.75 mW, the spare cells take 0.20 mW (the
+flops' clock pins) and the rest 0.05 mW. The tree's new branches to the
+spread spare flops switch every cycle, and the plan counted only the sinks.
+
+Both partition runs under the layout's own names passed every check but the
+record check, which had no rows for those names (tb/pending):
+
+.. code-block:: text
+
+   SIGNOFF OPEN pim_branch-spares (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF OPEN pim_branch-spares-122m88 (not signed off): 29 passed; open: record; not applicable: frozen, rebuilt, levels, faults
+
+Mutants (28 of 30 and 16 of 20) and coverage are release 1.2's, since the
+RTL and bench are unchanged.
