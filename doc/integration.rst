@@ -481,7 +481,8 @@ cell, place, group and clock, as read from the routed database.
      - ``g0`` to ``g22``
      - the top band and the east channel
      - ``hclk`` in the two band groups nearest the AHB slave (``g8`` and
-       ``g9`` in the current layout), ``clk`` in the others
+       ``g9`` in the current layout), ``clk`` in the other band groups,
+       none in the channel groups ``g12`` to ``g22``
 
 A spare is named ``spare_g<group>_<copy>_<cell>``, and each tie cell drives
 a net named after it (``spare_g14_low_3`` for ``spare_g14_3_tielo``, at most

@@ -617,6 +617,16 @@ two groups are clocked by ``hclk``, so that a change in the slave or in the
 adds no crossing. In the current layout they are ``g8`` and ``g9``, the
 middle two groups of the band's north row, under the AHB pins.
 
+The top's channel groups have no flops, and so have 32 cells: the 25 gates
+and seven ``sg13g2_tielo``, about 294 um². The channel's rows run 4.3 mm
+south of the band, and with flops there the tree of the band's ``clk``
+registers had to reach them as well. In that build its depth grew from 9 to
+21 buffers and its latency at the band's registers from 2.6 to 3.2 ns to 4.3
+to 9.3 ns, with setup at -3.8 ns after the tree (run record Builds with
+spare cells). The channel holds only repeaters of the wires between the band
+and the partitions, so a register that a change needs is taken from a band
+or partition group, where those wires lead.
+
 The gates, the ties and the tie nets are ``dont_touch``, so that no repair
 sizes, buffers or removes them. The flops are not, because the tree builder
 stops on a ``dont_touch`` sink (ODB-0370), and the repair must leave them
@@ -700,16 +710,17 @@ groups.
      - 2.1% of 416,425 um²
      - 40 on ``clk``
    * - ``forestay_pim``
-     - 23
-     - 10,265.88
-     - 3.0% of 344,395 um²
-     - 42 on ``clk``, 4 on ``hclk``
+     - 23, of which 11 without flops
+     - 8,589.37
+     - 2.5% of 344,395 um²
+     - 20 on ``clk``, 4 on ``hclk``
 
 The four partition copies are placed from one master, so each carries the
 same 20 groups. In the partition the spares add 0.66 points to the
 utilization after its start (8,926.85 um² over the 1,358,201 um² core). The
-block gains 206 clock sinks in all, and its power at the testbench's
-workload is expected within about 1% of release 1.2's.
+block gains 184 clock sinks in all. The partition's power at the workload
+rose 4.7%, mostly in the clock tree's new branches to the spread spare flops
+(run record Builds with spare cells).
 
 The top's west margin (rows from x 4.80 to 17.28 um) and south margin (rows
 from y 3.78 to 15.12 um) get no group. They hold only the stream and scan
@@ -721,8 +732,9 @@ so the spread check leaves both margins out by region, with that reason.
 Changes from the spare-cell plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The group and two grids differ from Forestay-PIM spare cells (Spare group,
-Spread). The grid changes come from measuring the planned grids against the
+The group, two grids and the top's channel groups differ from Forestay-PIM
+spare cells (Spare group, Spread). The channel groups have no flops, for the
+reason given above. The grid changes come from measuring the planned grids against the
 placed cells of release 1.2's routed databases (the release gate's build of
 commit 8a7d7df, the same databases as the build of record), and both keep
 the 250 um rule.
