@@ -24,7 +24,7 @@ foreach line [split [read $file] "\n"] {
 close $file
 if {![dict size $violated]} {
     puts "antenna: no gate over the limit, the routed database stands"
-    return
+    exit 0
 }
 puts "antenna: [dict size $violated] gates over the limit: [join [dict keys $violated] {, }]"
 
