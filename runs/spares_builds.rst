@@ -91,3 +91,85 @@ record check, which had no rows for those names (tb/pending):
 
 Mutants (28 of 30 and 16 of 20) and coverage are release 1.2's, since the
 RTL and bench are unchanged.
+
+Top, first build
+----------------
+
+Commit 88856b3, on the partition's views above. The top's spare script
+found the band and the east channel by their row runs, left out the west and
+south margins, and put the flops of ``g8`` and ``g9`` on ``hclk``, the band
+groups nearest the AHB slave's cells at (754.35, 4734.25) um. Every channel
+group had its two flops on ``clk``.
+
+The clock tree failed. The 22 flops in the channel, down to 210 um from the
+south edge, joined the register tree of ``clk`` with the band's 2,511
+registers, and the tree builder balanced them all:
+
+.. code-block:: text
+
+   [INFO CTS-0018]     Created 561 clock buffers.
+   [INFO CTS-0012]     Minimum number of buffers in the clock path: 21.
+   clock clk, slow corner, mean arrival at the top's registers 7.022 ns
+   timing: 4_cts slow: setup worst slack -3.801 ns, TNS -2357.904 ns; hold worst slack -2.725 ns, TNS -45.394 ns
+
+Release 1.2 has 451 buffers at a depth of 9 and a mean arrival of 2.928 ns
+there. The register tree cannot reach 4.3 mm south and stay balanced with
+the band, and a flop in the channel would only serve a change to the
+channel's repeaters, whose registers sit in the band or in a partition. The
+channel's groups were therefore left without flops (commit 9f3d2ee), and the
+run was stopped in global routing.
+
+Top, second build
+-----------------
+
+Commit 9f3d2ee. The tree took the band's 24 spare flops and came out as in
+release 1.2: 455 buffers at a depth of 9 on ``clk``, a mean arrival of
+2.929 ns at the band's registers and 0.703 ns on ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - release 1.2
+     - with spares
+   * - after the tree, setup / fast hold (placement estimate)
+     - -0.104 / +0.064
+     - +0.030 / +0.052
+   * - global route, setup / fast hold
+     - -0.137 / -0.026
+     - -0.016 / +0.051
+   * - routed, before the ECO, setup / fast hold
+     - +0.281 / -0.146
+     - +0.394 / +0.035
+   * - after the ECO, setup / fast hold
+     - +0.256 / +0.100
+     - +0.271 / +0.094
+   * - cell area of the top's own cells after detailed placement, logic / spares
+     - 313,817 um²
+     - 313,619 / 8,589 um²
+   * - cell area of the top's own cells at the end, logic / spares
+     - 344,395 um²
+     - 345,239 / 8,589 um²
+
+The ECO repaired once, rerouted every net, found three pins over the slew
+limit on the new wires, repaired again and rerouted a second time. After the
+first reroute one repeater of the channel (``place9999``, a ``buf_4`` at
+(1,367.04, 3,579.66) um) kept a Metal2 antenna ratio of 207.28 through all
+five rounds of diodes, which the router connected above the long wire. The
+second reroute left no violation, but a gate can stay over the limit in
+some later build, so a stage of its own now follows the ECO
+(``flow/forestay_pim/antenna_mend.tcl``). It sizes such a gate up within its
+kind, which about doubles the gate area, and routes its nets again. Tried on
+the database of the first reroute, it took ``place9999`` to a ``buf_8`` and
+left no violation:
+
+.. code-block:: text
+
+   antenna: 1 gates over the limit: place9999
+   antenna: place9999 from sg13g2_buf_4 to sg13g2_buf_8
+   antenna: 2 nets to route again
+   [INFO ANT-0002] Found 0 net violations.
+
+On the second reroute it found nothing and left the database as it was.
+The final database was written again after the new stage, with the same
+SHA-256 (``ad157dc4``).
