@@ -102,7 +102,7 @@ groups nearest the AHB slave's cells at (754.35, 4734.25) um. Every channel
 group had its two flops on ``clk``.
 
 The clock tree failed. The 22 flops in the channel, down to 210 um from the
-south edge, joined the register tree of ``clk`` with the band's 2,511
+south edge, joined the register tree of ``clk`` with the band's 2,513
 registers, and the tree builder balanced them all:
 
 .. code-block:: text
