@@ -114,17 +114,18 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.inputs
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	touch $@
 
-# Antenna mend on the routed top
-# A gate that the ECO's diode rounds left over the antenna limit is sized up
-# and its nets are routed again. With no gate over it, the database stands,
+# Mend on the routed top
+# A gate that the ECO's diode rounds left over the antenna limit, or a driver
+# of a net that its last reroute left over the slew limit, is sized up and
+# its nets are routed again. With nothing over a limit, the database stands,
 # so the stage can run again on its own output.
-TOP_MEND_INPUTS = flow/forestay_pim/antenna_mend.tcl flow/forestay_pim/fastroute.tcl
+TOP_MEND_INPUTS = flow/forestay_pim/mend.tcl flow/forestay_pim/fastroute.tcl
 
 $(TOP_STAMPS)/mend.inputs: FORCE
 	$(call content_stamp,$(TOP_MEND_INPUTS))
 
 $(TOP_STAMPS)/mend.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/mend.inputs
-	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/antenna_mend.tcl RUN_LOG_NAME_STEM=5_4_antenna
+	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/mend.tcl RUN_LOG_NAME_STEM=5_4_mend
 	touch $@
 
 # Final database, netlist, parasitics and GDS with the partitions merged
