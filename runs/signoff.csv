@@ -31,18 +31,18 @@ forestay_pim-122m88,timed_endpoints,16921
 forestay_pim-122m88,wire_length_um,1.83148e+06
 pim_branch,bench_block_cycles,9056
 pim_branch,bench_passthrough_cycles,3
-pim_branch,cell_area_um2,428229
+pim_branch,cell_area_um2,416425
 pim_branch,core_area_um2,1.3582e+06
 pim_branch,die_area_um2,1.4306e+06
 pim_branch,excepted_endpoints,0
 pim_branch,exceptions,5
-pim_branch,hold_slack_ns,0.035976
+pim_branch,hold_slack_ns,0.025554
 pim_branch,period_ns,8.51
-pim_branch,power_mw,36.6631
-pim_branch,setup_slack_ns,0.675272
+pim_branch,power_mw,35.0181
+pim_branch,setup_slack_ns,0.616319
 pim_branch,synth_cells,31907
 pim_branch,timed_endpoints,8534
-pim_branch,wire_length_um,1.13045e+06
+pim_branch,wire_length_um,1.11667e+06
 pim_branch-122m88,bench_block_cycles,9100
 pim_branch-122m88,bench_passthrough_cycles,3
 pim_branch-122m88,cell_area_um2,416425
