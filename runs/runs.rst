@@ -260,3 +260,44 @@ layout gives the slack at 8.51 ns first and at 8.138 ns second.
      - 0
      - 344,395 (21,195 placed)
      - make_signoff.rst
+   * - pim_branch
+     - 88856b3, spare groups
+     - GDS, sign-off at both clocks under the layout's own names
+     - +0.675 / +0.303
+     - 0.000
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 428,229 (32,192 placed, 720 spares)
+     - spares_builds.rst
+   * - forestay_pim
+     - 88856b3, spare groups with flops in the channel
+     - clock tree, stopped in global routing
+     - -3.801 (flow, 8.138 ns)
+     - -2,357.9
+     - -2.725 (slow)
+     - -
+     - -
+     - -
+     - spares_builds.rst
+   * - forestay_pim
+     - 9f3d2ee, spare groups, the channel's without flops
+     - GDS, sign-off at both clocks
+     - @TOP_SETUP@
+     - 0.000
+     - @TOP_HOLD@
+     - 0
+     - 0
+     - @TOP_AREA@
+     - spares_builds.rst
+   * - pim_branch
+     - bf8873c, ``--record`` of the layout with spare cells
+     - sign-off at both clocks
+     - +0.675 / +0.303
+     - 0.000
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 428,229 (32,192 placed, 720 spares)
+     - spares_builds.rst
+

@@ -112,16 +112,23 @@ foreach inst $locked {
 }
 
 # Route the sized cells' nets again
+# The router cannot read back its own wires to the ports and the partitions'
+# pins (DRT-1010, non-orthogonal wire), so those nets are routed again too.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set nets {}
-foreach inst $sized {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend nets [$net getName]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set again [expr {[llength [$net getBTerms]] > 0}]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$inst in $sized || [[$inst getMaster] isBlock]} {
+            set again 1
         }
+    }
+    if {$again} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets [$net getName]
     }
 }
 puts "mend: [llength $nets] nets to route again"
