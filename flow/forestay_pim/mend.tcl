@@ -81,6 +81,9 @@ if {![dict size $cells]} {
 }
 
 # Size each cell up within its kind
+# The global routes follow the changes from here.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 set sized {}
 dict for {name reason} $cells {
     set inst [$block findInst $name]
@@ -111,29 +114,29 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
-# Route the sized cells' nets again
+# Route every net afresh along its global route
 # The router cannot read back its own wires to the ports and the partitions'
-# pins (DRT-1010, non-orthogonal wire), so those nets are routed again too.
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
-set nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set again [expr {[llength [$net getBTerms]] > 0}]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {$inst in $sized || [[$inst getMaster] isBlock]} {
-            set again 1
-        }
-    }
-    if {$again} {
-        odb::dbWire_destroy [$net getWire]
-        lappend nets [$net getName]
-    }
-}
-puts "mend: [llength $nets] nets to route again"
+# pins (DRT-1010, non-orthogonal wire), and with only those nets and the
+# sized cells' nets dropped it found 270,000 violations against the wires
+# it kept, as the ECO did. So every net is routed again, as in the ECO, with
+# antenna repair after it.
 global_route -end_incremental
-detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_mend_drc.rpt] -verbose 1
+set dropped 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr dropped
+}
+puts "mend: wires of $dropped nets dropped"
+global_connect
+set route_args [list -output_drc [file join $::env(REPORTS_DIR) 5_4_mend_drc.rpt] -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 5} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+}
 
 # Check both again, fill and write the routed database
 # The database is written before the check's extraction, because extraction
