@@ -18,6 +18,16 @@ NUM_CORES := 4
 # both (SIGNOFF_GRADES).
 export CORE_PERIOD_NS ?= 8.138
 
+# Spare cells
+# SPARES=1 builds the layout with spare groups (Forestay-PIM plan, Spare
+# cells), which is not yet the layout of record. Build it in a build folder
+# of its own: its sign-off runs carry their own names (pim_branch-spares and
+# pim_branch-spares-122m88, and the same for the top).
+export SPARES ?= 0
+ifeq ($(filter 0 1,$(SPARES)),)
+$(error SPARES is 0 or 1)
+endif
+
 # Kit set-up
 .PHONY: setup
 setup:
@@ -25,11 +35,12 @@ setup:
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns for new content and never for a new date alone.
+# reruns for new content and never for a new date alone. SPARES=1 counts as
+# an input of every stage.
 STAMPS := build/pim_branch/stamps
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) | sha256sum | cut -d' ' -f1 > $@.new
+	@{ sha256sum $(1); $(if $(filter 1,$(SPARES)),echo SPARES=1;) } | sha256sum | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 .PHONY: FORCE
@@ -257,7 +268,11 @@ include flow/grade.mk
 # design descriptions in DESIGNS; its whole report goes to build/signoff/RUN_full.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+ifeq ($(SPARES),1)
+SIGNOFF_GRADES ?= spares:8.51:designs spares-122m88:8.138:designs/122m88
+else
 SIGNOFF_GRADES ?= plain:8.51:designs 122m88:8.138:designs/122m88
+endif
 run_suffix = $(if $(filter-out plain,$(word 1,$(1))),-$(word 1,$(1)))
 signoff_vars = -D grade=$(call run_suffix,$(1)) -D period=$(word 2,$(1)) -D designs=$(word 3,$(1))
 signoff_out = build/signoff/$(2)$(call run_suffix,$(1))_full
@@ -312,7 +327,9 @@ pictures: | setup
 		-rd layers=$(LAYER_PROPS) -rd png=runs/pim_branch_routed.png -rd width=600 -rd height=475
 	klayout -zz -r flow/forestay_pim/picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
 		-rd layers=$(LAYER_PROPS) -rd png=runs/forestay_pim_routed.png
+ifeq ($(SPARES),1)
 	klayout -zz -r scripts/spares/picture.py -rd gds=$(BRANCH_RESULTS)/6_final.gds -rd layers=$(LAYER_PROPS) \
 		-rd spares=build/handoff/pim_branch/pim_branch_spares.txt -rd png=runs/pim_branch_spares.png -rd width=600 -rd height=475
 	klayout -zz -r scripts/spares/picture.py -rd gds=$(TOP_RESULTS)/6_final.gds -rd layers=$(LAYER_PROPS) \
 		-rd spares=build/handoff/forestay_pim/forestay_pim_spares.txt -rd png=runs/forestay_pim_spares.png -rd width=480 -rd height=1500
+endif

@@ -66,8 +66,10 @@ handoff-pim_branch handoff-forestay_pim: handoff-%: | setup
 	done
 	$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/layout.tcl RUN_LOG_NAME_STEM=layout \
 		HANDOFF_DIR=$(HANDOFF)/$*
+ifeq ($(SPARES),1)
 	$(call handoff_flow,$*) run RUN_SCRIPT=scripts/handoff/spares.tcl RUN_LOG_NAME_STEM=spares \
 		HANDOFF_DIR=$(HANDOFF)/$*
+endif
 	for grade in $(HANDOFF_GRADES); do \
 		tclsh scripts/handoff/against_signoff.tcl $* $(HANDOFF)/$* $${grade%:*}; \
 	done
@@ -231,4 +233,4 @@ test-check-handoff-spare-clock:
 .PHONY: test-handoff
 test-handoff: test-check-handoff-inputs test-check-handoff-abstract test-check-handoff-spef \
 	test-check-handoff-gds test-check-canceller-timing test-check-handoff-sdc test-check-handoff-sdc-period \
-	test-check-handoff-spares test-check-handoff-spare-clock
+	$(if $(filter 1,$(SPARES)),test-check-handoff-spares test-check-handoff-spare-clock)

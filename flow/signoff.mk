@@ -100,8 +100,10 @@ signoff-own:
 	$(call own_run,targets,$(OWN_TARGETS))
 	$(call own_run,antenna-pim_branch,tclsh scripts/signoff/antenna.tcl pim_branch)
 	$(call own_run,antenna-forestay_pim,tclsh scripts/signoff/antenna.tcl forestay_pim)
+ifeq ($(SPARES),1)
 	$(call own_run,spares-pim_branch,SPARES_LEVEL=pim_branch $(SPARES_CHECK))
 	$(call own_run,spares-forestay_pim,SPARES_LEVEL=forestay_pim $(SPARES_CHECK))
+endif
 	@echo "signoff-own: $$(paste -sd, $(OWN_WORK)/summary.txt | sed 's/,/, /g')"
 	@! grep -q FAIL $(OWN_WORK)/summary.txt
 
@@ -317,7 +319,7 @@ $(addprefix test-scan-exclusion-,$(SCAN_EXCLUSION_FAULTS)): test-scan-exclusion-
 
 .PHONY: test-signoff-own
 test-signoff-own: test-check-scan-shift test-check-xprop test-check-flat-sta test-check-targets test-check-tm2 \
-	test-check-antenna test-check-antenna-deck test-check-spares test-scan-exclusion
+	test-check-antenna test-check-antenna-deck $(if $(filter 1,$(SPARES)),test-check-spares test-scan-exclusion)
 
 # Worst paths of the sign-off runs, for the run records
 # Writes runs/RUN_worst_paths.rst for both levels' runs of each grade in

@@ -282,16 +282,16 @@ layout gives the slack at 8.51 ns first and at 8.138 ns second.
      - spares_builds.rst
    * - forestay_pim
      - 9f3d2ee, spare groups, the channel's without flops
-     - GDS, sign-off at both clocks
-     - @TOP_SETUP@
+     - GDS, sign-off at both clocks failed on slew (3 pins, 1.041 ns)
+     - +0.271 (flow, 8.138 ns)
      - 0.000
-     - @TOP_HOLD@
+     - +0.094 (fast, flow)
      - 0
-     - 0
-     - @TOP_AREA@
+     - -
+     - 345,239 + 8,589 spares
      - spares_builds.rst
    * - pim_branch
-     - bf8873c, ``--record`` of the layout with spare cells
+     - bf8873c, ``--record`` of the layout with spare cells, rows not committed
      - sign-off at both clocks
      - +0.675 / +0.303
      - 0.000

@@ -173,3 +173,56 @@ left no violation:
 On the second reroute it found nothing and left the database as it was.
 The final database was written again after the new stage, with the same
 SHA-256 (``ad157dc4``).
+
+Sign-off
+--------
+
+Both partition runs under the layout's own names passed as above. The
+layout was then run under the plain names with ``--record``, partition
+first. Both partition runs passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS pim_branch: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pim_branch-122m88: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Both top runs failed the electrical check at the slow corner, in both
+modes:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed, 204 s
+           fail slew/func/slow_1p08V_125C: 3 pins over; worst place10447/A 1.041 ns (at most 1), ANTENNA_15/A 1.041 ns (at most 1)
+
+The net is driven by ``wire11265``, a ``buf_1`` on the band's south edge at
+(998.40, 4,309.20) um, and runs about 670 um to ``place10447`` in the channel
+at (1,364.64, 4,010.58) um. The ECO had repaired three such pins after its
+first reroute and then routed every net a second time, and it reported no
+slew after that. The top runs were stopped once the check had failed, and
+none of the four runs' rows was committed, so runs/signoff.csv keeps
+release 1.2's figures.
+
+The mend stage was given the slew case as well: it sizes up the driver of a
+pin over the slew limit, on the slow corner extracted as sign-off takes it.
+It took ``wire11265`` to a ``buf_2``. Routing only the changed nets failed,
+since the router cannot read back its wires to the ports and the partitions'
+pins (DRT-1010), and routing those nets as well left 270,000 violations
+against the wires it kept, as the ECO had found. Routing every net afresh
+left six nets over the antenna limit, and one of them stayed over it after
+the first round of diodes, so the mend's own check refused its result. The
+layout with spare cells therefore has no signed-off top yet, and its
+misses stand in tb/pending under the layout's run names.
+
+What is open
+------------
+
+* The top's slew and antenna after a full reroute. Every full reroute so
+  far left a few pins over a limit, each on a long net into the channel.
+  The next attempt sizes the gates that the diode rounds leave over the
+  antenna limit within the same reroute, before its check, and ends with
+  the slew check.
+* The top's runs under the layout's own names, the record runs of all
+  four, the own checks on the whole layout, the hand-off with its spare
+  lists and the release gate, all after the top is signed off.
+* The partition's power at the workload is 4.7% over release 1.2's, above
+  the plan's estimate of about 1%.

@@ -47,9 +47,13 @@ export MAX_ROUTING_LAYER = TopMetal1
 # spreads the cells over it.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 1
-# The band's fence is released and the spare groups join before legalization,
-# after the chains are stitched.
+# The band's fence is released before legalization, and with SPARES=1 the
+# spare groups join there, after the chains are stitched.
+ifeq ($(SPARES),1)
 export PRE_DETAIL_PLACE_TCL = flow/forestay_pim/pre_detail_place.tcl
+else
+export PRE_DETAIL_PLACE_TCL = flow/forestay_pim/band_release.tcl
+endif
 # The chains are stitched by location once the cells have their places, so the
 # repair that follows buffers their long wires to the south pins.
 export POST_GLOBAL_PLACE_TCL = flow/forestay_pim/scan_stitch.tcl

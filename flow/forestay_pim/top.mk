@@ -114,7 +114,7 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.inputs
 	$(TOP_FLOW) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=flow/forestay_pim/eco.tcl RUN_LOG_NAME_STEM=5_3_eco
 	touch $@
 
-# Mend on the routed top
+# Mend on the routed top, with SPARES=1
 # A gate that the ECO's diode rounds left over the antenna limit, or a driver
 # of a net that its last reroute left over the slew limit, is sized up and
 # its nets are routed again. With nothing over a limit, the database stands,
@@ -134,7 +134,13 @@ TOP_FINAL_INPUTS = $(BRANCH_GDS)
 $(TOP_STAMPS)/final.inputs: FORCE
 	$(call content_stamp,$(TOP_FINAL_INPUTS))
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/mend.done $(TOP_STAMPS)/final.inputs
+ifeq ($(SPARES),1)
+TOP_ROUTED := $(TOP_STAMPS)/mend.done
+else
+TOP_ROUTED := $(TOP_STAMPS)/eco.done
+endif
+
+$(TOP_STAMPS)/final.done: $(TOP_ROUTED) $(TOP_STAMPS)/final.inputs
 	$(TOP_FLOW) clean_finish
 	$(TOP_FLOW) do-finish
 	$(TOP_FLOW) do-gds

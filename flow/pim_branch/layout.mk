@@ -29,5 +29,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = flow/pim_branch/post_global_place.tcl
 # Spare groups join after the chains are stitched and before legalization, so
 # that the start utilization and the chains are the logic's alone.
+ifeq ($(SPARES),1)
 export PRE_DETAIL_PLACE_TCL = flow/pim_branch/spares.tcl
+endif
 export POST_DETAIL_PLACE_TCL = flow/pim_branch/supply_check.tcl

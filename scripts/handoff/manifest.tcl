@@ -24,8 +24,13 @@ proc expected_files {level grades} {
         $level.gds "GDS, final layout$merged" \
         $level.lef "LEF abstract" \
         $level.v "Verilog netlist from 6_final.odb, antenna diodes kept, no fill" \
-        $level.pg.v "the same netlist with supply connections" \
-        ${level}_spares.txt "spare cells from 6_final.odb: instance, cell, place, group, clock"]
+        $level.pg.v "the same netlist with supply connections"]
+    if {![info exists ::env(SPARES)] || $::env(SPARES) ni {0 1}} {
+        fail "SPARES is not set to 0 or 1"
+    }
+    if {$::env(SPARES)} {
+        dict set files ${level}_spares.txt "spare cells from 6_final.odb: instance, cell, place, group, clock"
+    }
     foreach {short corner} {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} {
         dict set files ${level}_$short.lib "Liberty, $corner"
         dict set files ${level}_$short.spef "SPEF, $corner"

@@ -85,6 +85,38 @@ from a clean clone, Release 1.2 gate).
 | line and branch coverage, top | 90% | 99.4% / 99.2% at both clocks | `forestay_pim`, `forestay_pim-122m88` |
 | power at the workload, whole block | | 167.6 mW at 117.5 MHz, 174.4 mW at 122.88 MHz | `forestay_pim`, `forestay_pim-122m88` |
 
+**Release 1.3, in progress: spare cells in the base layers.** Both levels
+are being laid out again with groups of spare cells, so that a later change
+of function can be made in the metal and via layers alone (Forestay-PIM
+plan, Spare cells). `make SPARES=1` builds that layout, in a build folder of
+its own, and its runs carry their own names (`pim_branch-spares`,
+`pim_branch-spares-122m88` and the same for the top). Each partition holds
+20 groups of 36 cells (two scan flops with reset, 25 gates and their own
+tie cells), and the top 12 such groups in its band and 11 without flops in
+its east channel. The spares join before detailed placement, after the
+chains are stitched, so the start utilization and the chains are the
+logic's alone. Release 1.2's layout above stays the layout of record and
+the default build until the whole layout with spares is signed off.
+
+| figure, layout with spare cells | partition | top |
+|---|---|---|
+| setup at 8.51 / 8.138 ns, slow corner | +0.675 / +0.303 ns | +0.271 ns at 8.138 ns (flow's extraction) |
+| hold, fast corner | +0.036 ns | +0.094 ns (flow's extraction) |
+| largest distance from a logic cell to a group (limit 250 um) | 221.4 um | 236.5 um |
+| utilization after detailed placement, without / with the spares | 55.43% / 56.09% | |
+| cell area at sign-off, of which spares | 428,229 / 8,927 um² | 345,239 + 8,589 um² |
+| power at the workload, 117.5 / 122.88 MHz | 36.66 / 38.14 mW (release 1.2: 35.02 / 36.42) | not yet signed off |
+| static IR drop, 117.5 / 122.88 MHz | 0.112% / 0.117% | not yet signed off |
+| sign-off | `pim_branch-spares`, `pim_branch-spares-122m88`: every check but the record check passed | electrical failed: 3 pins over the slew limit at 1.041 ns |
+
+The partition figures come from its runs under the layout's own names, on
+the partition built at commit 88856b3 and built again to the same database
+at b2e0452. The top figures come from the flow's reports of the build at
+commit 9f3d2ee and from make check-spares (run record Builds with spare
+cells). The scan chains are release 1.2's in length and order, and every
+own check of the spares (`make check-spares`, `make test-check-spares`,
+`make test-scan-exclusion`) passed on both routed levels.
+
 What is closed: the specification and review table, the bit-exact reference
 model, the RTL of both levels, the self-checking testbenches (12 runs at
 the top, 2 more of the partition alone), each passing at 117.5 MHz and at
@@ -96,6 +128,17 @@ the integration notes (Forestay-PIM integration notes).
 
 What is open or weak:
 
+* Release 1.3 is not signed off. The top's last full reroute in its ECO
+  left 3 pins over the slew limit (1.041 ns, a band `buf_1` driving about
+  670 um into the channel), and the new mend stage, which sizes such a
+  driver up, left one net over the antenna limit after its own full
+  reroute. The misses stand in tb/pending under the layout's run names.
+  The top's runs, the record runs, the own checks on the whole layout, the
+  hand-off with its spare lists and the release gate follow once the top
+  passes.
+* The partition's power at the workload with spares is 4.7% over release
+  1.2's, against the plan's estimate of about 1%, mostly in the clock
+  tree's new branches to the spread spare flops.
 * The block time of each branch alone is an upper bound from STATUS reads
   about 40 cycles apart, since no port shows a branch's last accumulator
   write. The exact figure at the ports is that of the slowest branch.
@@ -159,17 +202,18 @@ the installed kit, and every other target depends on it.
 |---|---|---|
 | `make test` | the test command: kit set-up, model self-test, testbenches at both clocks, the pattern check on bad inputs, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 30 min |
 | `make branch-place`, `make top-place` | each level through detailed placement | minutes |
+| `make SPARES=1 ...` | any target on the layout with spare cells, whose runs carry the names `LEVEL-spares` and `LEVEL-spares-122m88`; give it a build folder of its own | |
 | `make signoff` | both levels to GDS at `CORE_PERIOD_NS` (8.138 ns), the sign-off command at both levels for each grade in `SIGNOFF_GRADES` (8.51 and 8.138 ns), and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (the command takes one of the two in a run) | about 4 h |
 | `make bench-122m88` | the design and bench checks of both levels at 122.88 MHz, from the grade's design descriptions in `designs/122m88`, which `make grade-designs` writes and `make check-grade-designs` compares with what it would write | 2 min |
 | `make timing-classes` | both levels' layouts in `build/` timed at 8.138 ns, every endpoint under the grade's margin classed, with the worst path of each class (run record Release layout at 122.88 MHz) | 10 min |
 | `make partition-runs` | the partition's own bench at both clocks | 1 min |
 | `make test-bench-pattern` | both benches fed the 117.5 MHz pattern on the 122.88 MHz clock, and a period without a pattern, which they must refuse | 1 min |
-| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and the spare groups of both routed levels (`make check-spares`) | about 50 min |
-| `make test-signoff-own` | each own check fed a bad input, which it must refuse, and the scan scripts' spare exclusion fed a spare named like a functional flop and the reverse (`make test-scan-exclusion`) | minutes |
+| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and, with `SPARES=1`, the spare groups of both routed levels (`make check-spares`) | about 50 min |
+| `make test-signoff-own` | each own check fed a bad input, which it must refuse, and with `SPARES=1` the spare check's faults (`make test-check-spares`) and the scan scripts' spare exclusion fed a spare named like a functional flop and the reverse (`make test-scan-exclusion`) | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each sign-off run of each grade, by mode, in `runs/` | 6 min |
 | `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page of each grade | about 8 min |
-| `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns, a partition without one spare gate and a top hclk spare flop moved to the clk tree | 3 min |
+| `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns, and with `SPARES=1` a partition without one spare gate and a top hclk spare flop moved to the clk tree | 3 min |
 | `make pin-order` | the canceller's pin order (Forestay-PIM canceller pin order) from the routed top | 1 min |
 
 `make handoff` reads the finished layouts and whole sign-off runs of both
@@ -187,7 +231,7 @@ side:
 | `LEVEL_slow.lib`, `_typ`, `_fast` | timing view at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C |
 | `LEVEL_slow.spef`, `_typ`, `_fast` | extracted parasitics of the same corners |
 | `LEVEL.v`, `LEVEL.pg.v` | netlist of the final database with its antenna diodes, without and with supplies |
-| `LEVEL_spares.txt` | every spare cell of the level's own logic with its cell, lower-left corner and DEF orientation, group, and the clock port that a spare flop's tree leads back to |
+| `LEVEL_spares.txt` | with `SPARES=1`, every spare cell of the level's own logic with its cell, lower-left corner and DEF orientation, group, and the clock port that a spare flop's tree leads back to |
 | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes, with the port budgets counted from a named register clock pin and the core period set as a plain value, so that they read without the sign-off command or the environment; another grade's files carry its name (`LEVEL-122m88.func.sdc`) |
 | `LEVEL_signoff.json`, `LEVEL_signoff.txt` | the report and verdict of the level's whole sign-off run, one pair for each grade (`LEVEL-122m88_signoff.json` from the run `LEVEL-122m88`) |
 | `canceller_timing.rst`, `canceller_timing_122m88.rst` | the top's canceller timing page of each grade, also written to `doc/` |
@@ -199,7 +243,7 @@ under each hand-off SDC alone equals its slack under the project's SDC at
 that grade's period at the slow corner, the extracted parasitics and the
 netlist equal those of each grade's sign-off run, the GDS places every cell
 of the netlist, the supply pins lie on the level's top supply layer alone,
-and the spare list names every spare instance once, each group whole, with
+and, with `SPARES=1`, the spare list names every spare instance once, each group whole, with
 both flops of a group on one clock tree. How to place and connect the block
 is in Forestay-PIM integration notes.
 
