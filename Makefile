@@ -19,11 +19,10 @@ NUM_CORES := 4
 export CORE_PERIOD_NS ?= 8.138
 
 # Spare cells
-# SPARES=1 builds the layout with spare groups (Forestay-PIM plan, Spare
-# cells), which is not yet the layout of record. Build it in a build folder
-# of its own: its sign-off runs carry their own names (pim_branch-spares and
-# pim_branch-spares-122m88, and the same for the top).
-export SPARES ?= 0
+# Both levels carry groups of spare cells (Forestay-PIM plan, Spare cells).
+# SPARES=0 builds release 1.2's layout without them, in a build folder of its
+# own.
+export SPARES ?= 1
 ifeq ($(filter 0 1,$(SPARES)),)
 $(error SPARES is 0 or 1)
 endif
@@ -268,11 +267,7 @@ include flow/grade.mk
 # design descriptions in DESIGNS; its whole report goes to build/signoff/RUN_full.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-ifeq ($(SPARES),1)
-SIGNOFF_GRADES ?= spares:8.51:designs spares-122m88:8.138:designs/122m88
-else
 SIGNOFF_GRADES ?= plain:8.51:designs 122m88:8.138:designs/122m88
-endif
 run_suffix = $(if $(filter-out plain,$(word 1,$(1))),-$(word 1,$(1)))
 signoff_vars = -D grade=$(call run_suffix,$(1)) -D period=$(word 2,$(1)) -D designs=$(word 3,$(1))
 signoff_out = build/signoff/$(2)$(call run_suffix,$(1))_full

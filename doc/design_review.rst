@@ -209,8 +209,9 @@ top-level testbench (``+test=NAME``, and
        stitched. Every scan script and check leaves out ``spare_*`` by name
        and counts the spares on their own, and a spare flop must sit on its
        group's tie nets with nothing on its outputs.
-     - scan shift through every chain at release 1.2's lengths (run record
-       Builds with spare cells, own checks), and ``make test-scan-exclusion``
+     - ``make check-scan-shift`` on the layout with spare cells, every chain
+       at release 1.2's length and order (run record Builds with spare
+       cells), and ``make test-scan-exclusion``
    * - P2
      - The partition's band between the macro rows is 592 um tall, and
        standard cells also stand in its south-east corner, about 395 um from

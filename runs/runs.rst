@@ -291,7 +291,7 @@ layout gives the slack at 8.51 ns first and at 8.138 ns second.
      - 345,239 + 8,589 spares
      - spares_builds.rst
    * - pim_branch
-     - bf8873c, ``--record`` of the layout with spare cells, rows not committed
+     - bf8873c, ``--record`` of the layout with spare cells
      - sign-off at both clocks
      - +0.675 / +0.303
      - 0.000
@@ -300,4 +300,13 @@ layout gives the slack at 8.51 ns first and at 8.138 ns second.
      - 0
      - 428,229 (32,192 placed, 720 spares)
      - spares_builds.rst
-
+   * - forestay_pim
+     - 6bcbc45, mend stage on 9f3d2ee, ``--record`` at d0b44b5 and bf8873c
+     - GDS, sign-off at both clocks, own checks
+     - +0.740 / +0.368
+     - 0.000
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 353,868 (22,051 placed, 784 spares)
+     - spares_builds.rst

@@ -199,8 +199,7 @@ The net is driven by ``wire11265``, a ``buf_1`` on the band's south edge at
 at (1,364.64, 4,010.58) um. The ECO had repaired three such pins after its
 first reroute and then routed every net a second time, and it reported no
 slew after that. The top runs were stopped once the check had failed, and
-none of the four runs' rows was committed, so runs/signoff.csv keeps
-release 1.2's figures.
+their rows were not kept.
 
 The mend stage was given the slew case as well: it sizes up the driver of a
 pin over the slew limit, on the slow corner extracted as sign-off takes it.
@@ -208,21 +207,44 @@ It took ``wire11265`` to a ``buf_2``. Routing only the changed nets failed,
 since the router cannot read back its wires to the ports and the partitions'
 pins (DRT-1010), and routing those nets as well left 270,000 violations
 against the wires it kept, as the ECO had found. Routing every net afresh
-left six nets over the antenna limit, and one of them stayed over it after
-the first round of diodes, so the mend's own check refused its result. The
-layout with spare cells therefore has no signed-off top yet, and its
-misses stand in tb/pending under the layout's run names.
+(commit 6bcbc45) left six nets over the antenna limit, one after the first
+round of diodes and none after the second, and no pin over the slew limit:
 
-What is open
-------------
+.. code-block:: text
 
-* The top's slew and antenna after a full reroute. Every full reroute so
-  far left a few pins over a limit, each on a long net into the channel.
-  The next attempt sizes the gates that the diode rounds leave over the
-  antenna limit within the same reroute, before its check, and ends with
-  the slew check.
-* The top's runs under the layout's own names, the record runs of all
-  four, the own checks on the whole layout, the hand-off with its spare
-  lists and the release gate, all after the top is signed off.
-* The partition's power at the workload is 4.7% over release 1.2's, above
-  the plan's estimate of about 1%.
+   mend: wire11265 from sg13g2_buf_1 to sg13g2_buf_2, over the slew limit
+   mend: wires of 21137 nets dropped
+   mend: no gate over the antenna limit and no pin over the slew limit
+
+Both top runs of the mended layout then passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS forestay_pim: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS forestay_pim-122m88: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - with spares
+   * - top setup at 8.51 / 8.138 ns
+     - +0.628 / +0.256
+     - +0.740 / +0.368
+   * - top hold, fast corner
+     - +0.100
+     - +0.094
+   * - top's own cell area
+     - 344,395 um²
+     - 353,868 um²
+   * - power at the workload, whole block, 117.5 / 122.88 MHz
+     - 167.6 / 174.4 mW
+     - 174.5 / 181.5 mW
+   * - top IR drop, 117.5 / 122.88 MHz
+     - 0.108% / 0.113%
+     - 0.106% / 0.111%
+
+The top's runs under the layout's own names were not made: its first whole
+runs were these record runs. The four runs' rows are in runs/signoff.csv,
+the partition's from the runs at commit bf8873c.

@@ -25,127 +25,107 @@ and control wires.*
 
 ## Status
 
-**Release 1.2: one layout closed at 122.88 MHz and signed off at both
-core clocks.** The block is the same as in release 1.1: RTL, testbench,
-latencies, outline, pins, macros, floorplan and limits are unchanged. The
-core period is now one variable of the flow (`CORE_PERIOD_NS`, 8.138 ns by
-default), and both levels were laid out again at 8.138 ns. The one netlist
-and GDS of each level is signed off at 8.51 ns (runs `pim_branch`,
+**Release 1.3: release 1.2's layout with spare cells in the base layers,
+closed at 122.88 MHz and signed off at both core clocks.** Both levels carry
+groups of spare cells, so that a later change of function can be made in
+the metal and via layers alone (Forestay-PIM plan, Spare cells). Each
+partition holds 20 groups of 36 cells (two scan flops with reset, 25 gates
+and their own tie cells), and the top 12 such groups in its band and 11
+groups without flops in its east channel. Every logic cell lies within 250
+um of a group. The spare flops are sinks of the clock trees, on `clk`
+except two top groups beside the AHB slave on `hclk`, and are on no scan
+chain. Everything else is release 1.2's: RTL, testbench, latencies, pins
+and pin order, outline, macros, floorplan, the scan chains and their
+order, and the limits. The flow closes at 8.138 ns, and the one netlist and
+GDS of each level is signed off at 8.51 ns (runs `pim_branch`,
 `forestay_pim`) and at 8.138 ns (runs `pim_branch-122m88`,
 `forestay_pim-122m88`), each top run reading the partition run of its own
-grade (Forestay-PIM plan, Core clock grades).
+grade.
 
-The time came from three flow fixes, and from the repair working at the
-faster period (run records Release layout at 122.88 MHz and Builds of the
-faster grade). The buffer chains that the repair strung after global
-routing (40 cells ahead of the interpolation's worst path in release 1.1)
-are stripped there and in the ECO. Timing-driven global placement runs at
-the top, now that its rebuffering waits for the band's cells to spread
-(RSZ-2008). The ECO aims its repair at the grade's margin plus the move of
-its full reroute. No RTL changed, and the ABC period changed no cell. The
-partition's synthesized netlist and start utilization equal release 1.1's.
+The spares join before detailed placement, after the chains are stitched,
+so the start utilization and the chains are the logic's alone. The
+changes from the plan of the spare cells came from the builds and the
+limits (run record Builds with spare cells): one tie cell for each eight
+tied inputs, since every net is held to a fanout of 8; a partition grid
+stretched over the rows beside the accumulator and 11 channel groups at the
+top, since the planned grids left cells 272 and 276 um from a group; and no
+flops in the channel, since there they deepened the band's register tree
+from 9 to 21 buffers. A new stage after the top's ECO sizes up a gate that
+the diode rounds leave over the antenna limit, or the driver of a net that
+the last reroute leaves over the slew limit, and routes every net again.
+It took one band `buf_1` (about 670 um into the channel at 1.041 ns) to a
+`buf_2`. `make SPARES=0` still builds release 1.2's layout.
 
-The figures below come from the four sign-off runs of the release 1.2
-layout, built at commit 2e29b89 and run with `--record` at commits bf4fe1a
-and 2b65a77, which change only make's defaults and the hand-off, own-check
-and worst-path scripts. Their rows are in runs/signoff.csv. The rest come
-from the project's own checks on the same layout. Every check of every run
-passed. The gate of this release, `make signoff SIGNOFF_FLAGS=--release` in
-a clean clone of commit 8a7d7df with an empty build folder, built both
-levels again stage for stage to the same routed databases, and all four
-runs passed with the release bars, each figure equal to its row in
-runs/signoff.csv. Every own check passed again (run record Whole sign-off
-from a clean clone, Release 1.2 gate).
+The figures below come from the four sign-off runs of the release 1.3
+layout. The partition was built at commit 88856b3 and again, to the same
+database, at b2e0452. The top was built at 9f3d2ee and mended at 6bcbc45.
+The runs were made with `--record` at commits bf8873c and d0b44b5, whose
+changes since the builds touch only the records, documents, hand-off, own
+checks and make's defaults. Their rows are in runs/signoff.csv. The rest
+come from the project's own checks on the same layout. Every check of every
+run passed. The release gate, `make signoff SIGNOFF_FLAGS=--release` from a
+clean clone, has not yet run on this release.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | block time, trigger to last accumulator write, slowest branch, 117.5 / 122.88 MHz | 9,500 cycles | 9,056 / 9,100 | bench `test=workload` of the sign-off runs |
 | block time of each branch alone, 117.5 / 122.88 MHz | 9,500 cycles | at most 9,088 / 9,131 on every branch | bench `test=case`, STATUS reads, commit d0ba217 (same RTL and bench) |
 | pass-through latency, equal on all branches, 117.5 / 122.88 MHz | 5 cycles | 3, equal / 3, equal | bench `test=workload` of the sign-off runs |
-| setup at 8.51 ns, slow corner, partition / top | 0 ns | +0.616 / +0.628 | `pim_branch`, `forestay_pim` |
-| setup at 8.138 ns, slow corner, partition / top | 0 ns (own target +0.08 ns) | +0.244 / +0.256 | `pim_branch-122m88`, `forestay_pim-122m88` |
-| hold, every corner, partition / top | 0 ns (own target: no worse than release 1.1's +0.025 ns) | +0.026 / +0.100 (fast), at both clocks | all four runs |
+| setup at 8.51 ns, slow corner, partition / top | 0 ns | +0.675 / +0.740 | `pim_branch`, `forestay_pim` |
+| setup at 8.138 ns, slow corner, partition / top | 0 ns (own target +0.08 ns) | +0.303 / +0.368 | `pim_branch-122m88`, `forestay_pim-122m88` |
+| hold, every corner, partition / top | 0 ns (own target: no worse than +0.025 ns) | +0.036 / +0.094 (fast), at both clocks | all four runs |
 | slew, capacitance, fanout | 1 ns, 300 fF, 8 | 0 pins over at both levels | all four runs |
 | DRC markers, partition / top | 0 | 0 / 0 | all four runs |
 | LVS, partition / top | clean | clean / clean | all four runs |
-| static IR drop, partition / top, 117.5 / 122.88 MHz | 2% / 1% | 0.124% / 0.108%, 0.129% / 0.113% | all four runs |
-| antenna ratio with the stricter deck, partition / top | 200 (up to 220 may stand) | 205.7 and 200.2 at four gates of the partition, which stand / the same four in the top's GDS, no net of the top's own over 200 | own check `make check-antenna` |
+| static IR drop, partition / top, 117.5 / 122.88 MHz | 2% / 1% | 0.112% / 0.106%, 0.117% / 0.111% | all four runs |
+| antenna ratio with the stricter deck, partition / top | 200 (up to 220 may stand) | none over 200 / 200.1 and 200.2 at two gates of the east channel, which stand | own check `make check-antenna` |
 | flat timing across the hierarchy, 8.51 / 8.138 ns | 0 ns | +0.616 / +0.244 setup, +0.026 hold (fast) at both, both modes and corners | own check `make check-flat-sta`, at each grade's period |
 | scan shift through every chain | | 4 + 20 chains shift through in their lengths, no X | own check `make check-scan-shift` |
 | partition cells (estimate 18,000) | 36,000 | 31,907 after synthesis | all four runs |
 | top's own cells (estimate 15,000) | 30,000 | 17,170 after synthesis (15,638 logic) | all four runs |
 | cells at all levels, logic only (estimate 87,000) | | 115,546 | `forestay_pim` |
-| partition cell area at sign-off | | 416,425 um² (release 1.1: 411,180) | `pim_branch` |
+| partition cell area at sign-off, of which spares | | 428,229 um², 8,927 um² of spares (release 1.2: 416,425 um²) | `pim_branch` |
+| spare groups, partition / top | | 20 of 36 cells / 12 of 36 cells and 11 of 32 without flops | own check `make check-spares` |
+| largest distance from a logic cell to a group, partition / top | 250 um | 221.4 / 236.5 um | own check `make check-spares` |
+| partition utilization after detailed placement, without / with the spares | | 55.43% / 56.09% | `scripts/spares/areas.tcl`, run record Builds with spare cells |
 | partition utilization at start | 53% | 53.6% | own check `make check-targets` |
 | channels between partitions | 30 um | 7.56 um | own check `make check-targets` |
 | outline, partition / block | 1,431,000 / 6,893,000 um² | 1,342.08 x 1,065.96 um / 1,450.56 x 4,751.46 um | all four runs |
 | macros of the withdrawn shape | 0 | 0 in every netlist | `make check-macros` |
-| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 / 16 at both clocks | `forestay_pim`, `forestay_pim-122m88` |
-| mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 / 16 at both clocks | `pim_branch`, `pim_branch-122m88` |
+| mutants caught, all / control, top | 26 of 30 / 14 of 20 | 27 / 16, 27 / 16 | `forestay_pim`, `forestay_pim-122m88` |
+| mutants caught, all / control, partition | 26 of 30 / 14 of 20 | 28 / 16, 28 / 16 | `pim_branch`, `pim_branch-122m88` |
 | line and branch coverage, top | 90% | 99.4% / 99.2% at both clocks | `forestay_pim`, `forestay_pim-122m88` |
-| power at the workload, whole block | | 167.6 mW at 117.5 MHz, 174.4 mW at 122.88 MHz | `forestay_pim`, `forestay_pim-122m88` |
-
-**Release 1.3, in progress: spare cells in the base layers.** Both levels
-are being laid out again with groups of spare cells, so that a later change
-of function can be made in the metal and via layers alone (Forestay-PIM
-plan, Spare cells). `make SPARES=1` builds that layout, in a build folder of
-its own, and its runs carry their own names (`pim_branch-spares`,
-`pim_branch-spares-122m88` and the same for the top). Each partition holds
-20 groups of 36 cells (two scan flops with reset, 25 gates and their own
-tie cells), and the top 12 such groups in its band and 11 without flops in
-its east channel. The spares join before detailed placement, after the
-chains are stitched, so the start utilization and the chains are the
-logic's alone. Release 1.2's layout above stays the layout of record and
-the default build until the whole layout with spares is signed off.
-
-| figure, layout with spare cells | partition | top |
-|---|---|---|
-| setup at 8.51 / 8.138 ns, slow corner | +0.675 / +0.303 ns | +0.271 ns at 8.138 ns (flow's extraction) |
-| hold, fast corner | +0.036 ns | +0.094 ns (flow's extraction) |
-| largest distance from a logic cell to a group (limit 250 um) | 221.4 um | 236.5 um |
-| utilization after detailed placement, without / with the spares | 55.43% / 56.09% | |
-| cell area at sign-off, of which spares | 428,229 / 8,927 um² | 345,239 + 8,589 um² |
-| power at the workload, 117.5 / 122.88 MHz | 36.66 / 38.14 mW (release 1.2: 35.02 / 36.42) | not yet signed off |
-| static IR drop, 117.5 / 122.88 MHz | 0.112% / 0.117% | not yet signed off |
-| sign-off | `pim_branch-spares`, `pim_branch-spares-122m88`: every check but the record check passed | electrical failed: 3 pins over the slew limit at 1.041 ns |
-
-The partition figures come from its runs under the layout's own names, on
-the partition built at commit 88856b3 and built again to the same database
-at b2e0452. The top figures come from the flow's reports of the build at
-commit 9f3d2ee and from make check-spares (run record Builds with spare
-cells). The scan chains are release 1.2's in length and order, and every
-own check of the spares (`make check-spares`, `make test-check-spares`,
-`make test-scan-exclusion`) passed on both routed levels.
+| power at the workload, whole block | | 174.5 mW at 117.5 MHz, 181.5 mW at 122.88 MHz (release 1.2: 167.6, 174.4) | `forestay_pim`, `forestay_pim-122m88` |
 
 What is closed: the specification and review table, the bit-exact reference
 model, the RTL of both levels, the self-checking testbenches (12 runs at
 the top, 2 more of the partition alone), each passing at 117.5 MHz and at
-122.88 MHz, both levels routed to GDS at 8.138 ns and signed off at both
-clocks on the kit's current Liberty, with the release bars from a clean
-clone, the project's own checks at both clocks, the hand-off views of both
+122.88 MHz, both levels with their spare groups routed to GDS at 8.138 ns
+and signed off at both clocks on the kit's current Liberty, the project's
+own checks on that layout, the spare lists in the hand-off views of both
 grades (`make handoff`), the canceller's pin order and timing pages, and
-the integration notes (Forestay-PIM integration notes).
+the integration notes with their changes in metal (Forestay-PIM
+integration notes).
 
 What is open or weak:
 
-* Release 1.3 is not signed off. The top's last full reroute in its ECO
-  left 3 pins over the slew limit (1.041 ns, a band `buf_1` driving about
-  670 um into the channel), and the new mend stage, which sizes such a
-  driver up, left one net over the antenna limit after its own full
-  reroute. The misses stand in tb/pending under the layout's run names.
-  The top's runs, the record runs, the own checks on the whole layout, the
-  hand-off with its spare lists and the release gate follow once the top
-  passes.
-* The partition's power at the workload with spares is 4.7% over release
-  1.2's, against the plan's estimate of about 1%, mostly in the clock
-  tree's new branches to the spread spare flops.
+* The release gate of release 1.3, `make signoff SIGNOFF_FLAGS=--release`
+  from a clean clone, has not run.
+* Power at the workload with spares is 4.1% over release 1.2's for the
+  whole block and 4.7% for the partition, against the plan's estimate of
+  about 1%, mostly in the partition clock tree's new branches to the spread
+  spare flops.
+* The top's ECO reroutes every net, and its last reroute can leave a pin
+  over the slew or antenna limit. The mend stage after it sizes such a cell
+  up and reroutes every net once more, which cost 20 minutes and passed in
+  this build; it checks its own result but does not repeat.
 * The block time of each branch alone is an upper bound from STATUS reads
   about 40 cycles apart, since no port shows a branch's last accumulator
   write. The exact figure at the ports is that of the slowest branch.
 * The sign-off command runs the partition's own bench only for coverage and
   mutants, at 8.51 ns. Its runs at both clocks are made by `make
   partition-runs`, outside the command.
-* The partition's hold margin at the fast corner is +0.026 ns, at an SRAM
+* The partition's hold margin at the fast corner is +0.036 ns, at an SRAM
   data input.
 * The flow's own SDC times `scan_en` as a `clk` input, so the register
   crossing's core-period bound also takes it to the SCE pins of the `hclk`
@@ -185,9 +165,10 @@ What is open or weak:
 * The sign-off command refuses `--record` and `--release` together, so the
   record and the gate are separate invocations of `make signoff`.
 
-Release 1.1's layout, closed at 8.51 ns, was the layout of record until
+Release 1.2's layout, without spare cells, was the layout of record until
 this release. Its figures are in the run record Whole sign-off from a clean
-clone and in the history of runs/signoff.csv.
+clone (Release 1.2 gate) and in the history of runs/signoff.csv, and
+`make SPARES=0` builds it.
 
 ## Use
 
@@ -202,18 +183,18 @@ the installed kit, and every other target depends on it.
 |---|---|---|
 | `make test` | the test command: kit set-up, model self-test, testbenches at both clocks, the pattern check on bad inputs, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 30 min |
 | `make branch-place`, `make top-place` | each level through detailed placement | minutes |
-| `make SPARES=1 ...` | any target on the layout with spare cells, whose runs carry the names `LEVEL-spares` and `LEVEL-spares-122m88`; give it a build folder of its own | |
+| `make SPARES=0 ...` | any target on release 1.2's layout, without spare cells, which leaves out the spare checks, lists and pictures; give it a build folder of its own | |
 | `make signoff` | both levels to GDS at `CORE_PERIOD_NS` (8.138 ns), the sign-off command at both levels for each grade in `SIGNOFF_GRADES` (8.51 and 8.138 ns), and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (the command takes one of the two in a run) | about 4 h |
 | `make bench-122m88` | the design and bench checks of both levels at 122.88 MHz, from the grade's design descriptions in `designs/122m88`, which `make grade-designs` writes and `make check-grade-designs` compares with what it would write | 2 min |
 | `make timing-classes` | both levels' layouts in `build/` timed at 8.138 ns, every endpoint under the grade's margin classed, with the worst path of each class (run record Release layout at 122.88 MHz) | 10 min |
 | `make partition-runs` | the partition's own bench at both clocks | 1 min |
 | `make test-bench-pattern` | both benches fed the 117.5 MHz pattern on the 122.88 MHz clock, and a period without a pattern, which they must refuse | 1 min |
-| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and, with `SPARES=1`, the spare groups of both routed levels (`make check-spares`) | about 50 min |
-| `make test-signoff-own` | each own check fed a bad input, which it must refuse, and with `SPARES=1` the spare check's faults (`make test-check-spares`) and the scan scripts' spare exclusion fed a spare named like a functional flop and the reverse (`make test-scan-exclusion`) | minutes |
+| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and the spare groups of both routed levels (`make check-spares`) | about 50 min |
+| `make test-signoff-own` | each own check fed a bad input, which it must refuse, the spare check's faults (`make test-check-spares`), and the scan scripts' spare exclusion fed a spare named like a functional flop and the reverse (`make test-scan-exclusion`) | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each sign-off run of each grade, by mode, in `runs/` | 6 min |
 | `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page of each grade | about 8 min |
-| `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns, and with `SPARES=1` a partition without one spare gate and a top hclk spare flop moved to the clk tree | 3 min |
+| `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns, a partition without one spare gate and a top hclk spare flop moved to the clk tree | 3 min |
 | `make pin-order` | the canceller's pin order (Forestay-PIM canceller pin order) from the routed top | 1 min |
 
 `make handoff` reads the finished layouts and whole sign-off runs of both
@@ -231,7 +212,7 @@ side:
 | `LEVEL_slow.lib`, `_typ`, `_fast` | timing view at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C |
 | `LEVEL_slow.spef`, `_typ`, `_fast` | extracted parasitics of the same corners |
 | `LEVEL.v`, `LEVEL.pg.v` | netlist of the final database with its antenna diodes, without and with supplies |
-| `LEVEL_spares.txt` | with `SPARES=1`, every spare cell of the level's own logic with its cell, lower-left corner and DEF orientation, group, and the clock port that a spare flop's tree leads back to |
+| `LEVEL_spares.txt` | every spare cell of the level's own logic with its cell, lower-left corner and DEF orientation, group, and the clock port that a spare flop's tree leads back to |
 | `LEVEL.func.sdc`, `LEVEL.shift.sdc` | constraints of both modes, with the port budgets counted from a named register clock pin and the core period set as a plain value, so that they read without the sign-off command or the environment; another grade's files carry its name (`LEVEL-122m88.func.sdc`) |
 | `LEVEL_signoff.json`, `LEVEL_signoff.txt` | the report and verdict of the level's whole sign-off run, one pair for each grade (`LEVEL-122m88_signoff.json` from the run `LEVEL-122m88`) |
 | `canceller_timing.rst`, `canceller_timing_122m88.rst` | the top's canceller timing page of each grade, also written to `doc/` |
@@ -243,7 +224,7 @@ under each hand-off SDC alone equals its slack under the project's SDC at
 that grade's period at the slow corner, the extracted parasitics and the
 netlist equal those of each grade's sign-off run, the GDS places every cell
 of the netlist, the supply pins lie on the level's top supply layer alone,
-and, with `SPARES=1`, the spare list names every spare instance once, each group whole, with
+and the spare list names every spare instance once, each group whole, with
 both flops of a group on one clock tree. How to place and connect the block
 is in Forestay-PIM integration notes.
 
