@@ -96,9 +96,10 @@ set bare_size [tcl::mathop::+ {*}[dict values [dict create {*}$bare_cells]]]
 puts "handoff: [expr {$group_count - [llength $bare_groups]}] groups of $full_size cells and [llength $bare_groups] channel groups of $bare_size cells without flops"
 
 # Trace a clock pin back to its port
-# Walks from the pin's net to the driver of each net in turn, through buffers
-# and inverters alone. Returns {port cells}. A pin on the port's net itself is
-# off the tree, and an odd number of inverters would clock it on the other edge.
+# Walks from the pin's net to the driver of each net in turn, through buffers,
+# inverters and the delay cells of the top's clock balance alone. Returns
+# {port cells}. A pin on the port's net itself is off the tree, and an odd
+# number of inverters would clock it on the other edge.
 proc trace_clock {iterm} {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set net [$iterm getNet]
@@ -131,8 +132,8 @@ proc trace_clock {iterm} {
         }
         set inst [[lindex $drivers 0] getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
-            fail "$pin leads back to [$inst getName] ($master), neither a buffer nor an inverter"
+        if {![regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $master -> kind]} {
+            fail "$pin leads back to [$inst getName] ($master), neither a buffer, an inverter nor a delay cell"
         }
         incr cells
         if {$kind eq "inv"} {
