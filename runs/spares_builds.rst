@@ -248,3 +248,84 @@ Both top runs of the mended layout then passed every check:
 The top's runs under the layout's own names were not made: its first whole
 runs were these record runs. The four runs' rows are in runs/signoff.csv,
 the partition's from the runs at commit bf8873c.
+
+Own checks and hand-off
+-----------------------
+
+The project's own checks ran on the same layout, each on its own, from the
+record runs. ``make signoff-own`` was not run as one target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift (``make check-scan-shift``)
+     - PASS: 4 chains of 468, 468, 468 and 467 flops in the partition and
+       20 at the top (the partitions' 16, then 838, 837, 838 and 87), each
+       shifted through in exactly its length with no X; release 1.2's
+       lengths and order
+   * - four-state reset (``make check-xprop``)
+     - PASS, no control output X or Z after reset or in traffic
+   * - flat timing at 8.51 / 8.138 ns (``make check-flat-sta``)
+     - PASS: setup +0.675 / +0.303 ns, hold +0.036 ns (fast), both modes
+   * - targets (``make check-targets``)
+     - PASS: utilization at the start of placement 53.61%, channels 7.56 um,
+       aspect 3.28, IR split and TopMetal2 spacing
+   * - antenna with the stricter deck (``make check-antenna``)
+     - PASS: none over 200 in the partition (release 1.2: 205.7 and 200.2 at
+       four gates); at the top 200.1 and 200.2 at two gates of the east
+       channel, which stand
+   * - spares (``make check-spares``)
+     - PASS on both levels, the largest distances below
+   * - bad inputs (``make test-check-spares``, ``make test-scan-exclusion``)
+     - PASS: 11 faults refused by the spare check, and the views refused a
+       spare named like a functional flop and a chain flop named like a
+       spare (on the top before its mend stage, which changed one buffer)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, region
+     - logic cells
+     - largest distance to a group
+   * - partition, band
+     - 30,146
+     - 221.4 um, ``_47728_`` at (667.44, 463.05) um, from g2
+   * - partition, south-east corner
+     - 210
+     - 215.1 um, from g19
+   * - partition, rows beside the accumulator
+     - 1,116
+     - 211.4 um, from g17
+   * - top, band
+     - 19,098
+     - 235.7 um, ``_16151_`` at (723.12, 4,311.09) um, from g3
+   * - top, east channel
+     - 1,590
+     - 236.5 um, ``place9958`` at (1,365.12, 3,528.63) um, from g21
+
+The top's west margin (530 cells) and south margin (48 cells) hold only
+port buffers and their diodes, and are left out by region. The flops of
+``g8`` and ``g9`` are on ``hclk``, 233.0 and 189.5 um from the AHB slave's
+cells, and every other spare flop is on ``clk``, 15 to 16 tree cells from
+the partition's port.
+
+``make handoff`` first stopped at the top's spare list: the list traced each
+spare flop's clock through buffers and inverters alone, and the top's clock
+balance puts delay cells (``sg13g2_dlygate4sd3_1``) in the tree. With those
+allowed, it passed at both levels, 19 and 21 files, the SDC slacks of both
+grades within 0.0000 ns of the project's SDC, and each spare list naming
+every spare once (720 in the partition, 784 at the top). ``make
+pictures``, ``make worst-paths`` and ``make pin-order`` then wrote their
+files; the pin order is release 1.2's. ``make test-handoff`` refused all nine bad
+inputs.
+
+.. image:: forestay_pim_spares.png
+   :width: 160
+
+.. image:: pim_branch_spares.png
+   :width: 400
+
+*The spare groups on the routed levels, clk groups red and hclk groups
+blue: the top with its band and east channel, and the partition.*

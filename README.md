@@ -79,7 +79,7 @@ clean clone, has not yet run on this release.
 | LVS, partition / top | clean | clean / clean | all four runs |
 | static IR drop, partition / top, 117.5 / 122.88 MHz | 2% / 1% | 0.112% / 0.106%, 0.117% / 0.111% | all four runs |
 | antenna ratio with the stricter deck, partition / top | 200 (up to 220 may stand) | none over 200 / 200.1 and 200.2 at two gates of the east channel, which stand | own check `make check-antenna` |
-| flat timing across the hierarchy, 8.51 / 8.138 ns | 0 ns | +0.616 / +0.244 setup, +0.026 hold (fast) at both, both modes and corners | own check `make check-flat-sta`, at each grade's period |
+| flat timing across the hierarchy, 8.51 / 8.138 ns | 0 ns | +0.675 / +0.303 setup, +0.036 hold (fast) at both, both modes and corners | own check `make check-flat-sta`, at each grade's period |
 | scan shift through every chain | | 4 + 20 chains shift through in their lengths, no X | own check `make check-scan-shift` |
 | partition cells (estimate 18,000) | 36,000 | 31,907 after synthesis | all four runs |
 | top's own cells (estimate 15,000) | 30,000 | 17,170 after synthesis (15,638 logic) | all four runs |
