@@ -128,15 +128,20 @@ four branches alike. While the core is in reset ``pt<b>_valid`` is 0.
 Capture trigger
 ~~~~~~~~~~~~~~~
 
-A block starts at a capture trigger. ``frame_sync`` arms the trigger, which
-then counts ``TRIG_OFFSET`` downlink samples (cycles with ``dl0_valid`` high)
-and fires. With an offset of 0 it fires on the cycle after ``frame_sync`` is
-sampled. In back-to-back mode the trigger also fires, without ``frame_sync``,
-as soon as every partition has finished the previous block (see CTRL).
+A block starts at a capture trigger. ``frame_sync`` arms the trigger. With an
+offset of 0 it fires on the cycle after ``frame_sync`` is sampled. With an
+offset, it counts the cycles with ``dl0_valid`` high after the
+``frame_sync`` cycle, and fires on the cycle after the ``TRIG_OFFSET``-th of
+them is sampled, so that ``ctl_trigger`` follows that sample by ``T_TRIG``.
+A count keeps the offset that it started with, and START or STOP ends it.
+In back-to-back mode the trigger also fires, without ``frame_sync``, as soon
+as every partition has finished the previous block (see CTRL).
 
 The trigger fires only when no partition is busy. A ``frame_sync`` that
 arrives while a partition is busy, or while the trigger is still counting
-an offset, is ignored.
+an offset, is ignored. A ``frame_sync`` is ignored from the cycle after the
+trigger fires to cycle A of the block. In the 16 cycles after cycle A it may
+be taken or ignored.
 
 Each partition starts its captures on the first cycle after the trigger in
 which it sees both ``ul_valid`` and ``dl_valid`` high. The window holds 512
@@ -171,7 +176,8 @@ input delay given in the timing budgets.
      - 0 to 3
    * - 4
      - align_error
-     - the branch flagged an alignment error during the search
+     - the branch flagged an alignment error from the start of the search to
+       cycle A + 1 of its last block, waits included
    * - 5
      - edge
      - the peak lies at lag 0 or lag 255, so a neighbour is missing
@@ -193,15 +199,16 @@ input delay given in the timing budgets.
      - one-way distance in centimetres, unsigned
 
 A core reset while a set is partly sent drops the rest of the set; the first
-beat after the reset is the rank 0 beat of a new set. A search that completes
-while the previous set is still not fully sent drops its own set and
-increments ``DROPPED``. A search completes in the cycle before its rank 0
-beat would show on an empty link, ``T_RESULT`` - 1 cycles after cycle A (see
-Latencies seen at the ports). A search that completes in the cycle in which
-the last beat of the previous set is taken keeps its set, and its rank 0
-beat follows in the next cycle. If that last beat is not taken in that
-cycle, the new set is dropped, and ``DROPPED`` counts it one cycle later than
-a set dropped in any other cycle. While the core is in reset ``res_valid`` is 0 and
+beat after the reset is the rank 0 beat of a new set. A search that
+completes while the previous set is still not fully sent drops its own set
+from the link and increments ``DROPPED``. The result registers and SEARCHES
+still take it. A search completes in the cycle before its rank 0 beat would
+show on an empty link, ``T_RESULT`` - 1 cycles after cycle A (see Latencies
+seen at the ports). A search that completes in the cycle in which the last
+beat of the previous set is taken keeps its set, and its rank 0 beat follows
+in the next cycle. If that last beat is not taken in that cycle, the new set
+is dropped, and ``DROPPED`` counts it one cycle later than a set dropped in
+any other cycle. While the core is in reset ``res_valid`` is 0 and
 ``res_ready`` is ignored.
 
 Latencies seen at the ports
@@ -223,7 +230,8 @@ Latencies seen at the ports
    * - ``T_TRIG``
      - 2 cycles
      - ``frame_sync`` high at the top pin in cycle t0 (offset 0) to
-       ``ctl_trigger`` high at the partition pins in cycle t0 + 2
+       ``ctl_trigger`` high at the partition pins in cycle t0 + 2; with an
+       offset, t0 is the cycle of the last counted ``dl0_valid`` sample
    * - capture start
      - 
      - the first sample whose valid is high at the top pins in cycle
@@ -278,8 +286,8 @@ Registers
      - RW
      - 0
      - [0] START, write 1 to start a search, reads 0; [1] STOP, write 1 to
-       stop, reads 0; [5:4] TRIG_MODE: 0 single, 1 every frame, 2 back to
-       back, 3 reserved (acts as 0)
+       stop, reads 0; [5:4] TRIG_MODE, taken only with START: 0 single, 1
+       every frame, 2 back to back, 3 reserved (acts as 0)
    * - 0x008
      - BLOCKS
      - RW
@@ -342,22 +350,27 @@ Registers
      - RES<r>_SEQ
      - RO
      - 0
-     - [15:0] value of SEARCHES for the search that gave this set
+     - [15:0] SEARCHES including the search that gave this set (1 for the
+       first)
 
 Writes to RO registers and to reserved bits have no effect, and reserved
 bits read 0.
 
 Search control. A write of START (with the new TRIG_MODE in the same write)
-clears the partitions' block counters and arms the trigger. In single mode
-(0) the search's blocks start at consecutive frame triggers, and the trigger
-disarms after the last block's capture. In every-frame mode (1) searches
-repeat, each block at a frame trigger. In back-to-back mode (2) the first
-block starts at a frame trigger and every later block starts as soon as all
-four partitions have finished the previous block and sent any peak record,
-so searches repeat without pause. STOP disarms the trigger at once; a block
-already capturing finishes, and its search is abandoned. RUNNING is 1 while
-the trigger is armed or any partition is busy. START while running restarts
-the search from block 0.
+clears the partitions' block counters and arms the trigger. A search starts
+when START acts or, if a block is still running then, when that block ends.
+A repeated search starts when the last block of the one before it ends. In
+single mode (0) the search's blocks start at consecutive frame triggers, and
+the trigger disarms after the last block's capture. In every-frame mode (1)
+searches repeat, each block at a frame trigger. In back-to-back mode (2) the
+first block starts at a frame trigger and every later block starts as soon
+as all four partitions have finished the previous block and sent any peak
+record, so searches repeat without pause. STOP disarms the trigger at once;
+a block already capturing finishes, and its search is abandoned. From cycle
+A of a search's last block until its set completes, a START or STOP either
+abandons the search or lets its set complete. RUNNING is 1 while the trigger
+is armed or any partition is busy. START while running restarts the search
+from block 0.
 
 Result snapshot. The result registers (0x040 to 0x07F) read a snapshot. A
 read of RES0_POWER (0x040) copies the latest complete result set into the
@@ -372,11 +385,15 @@ Requests that meet:
   the snapshot; the snapshot takes the set that was complete one cycle
   before.
 * A write of STOP and START in one write acts as START.
+* A ``frame_sync`` during a START write may be taken or ignored.
+* A clear of DROPPED in the same cycle as a drop leaves 1.
 * A W1C write to ALIGN_ERR in the same cycle as a new alignment error of
   that branch leaves the bit set.
 * A write to BLOCKS, TRIG_OFFSET, NCO_FREQ or VF while running takes effect
-  at once. BLOCKS and CORR_SHIFT are taken by the partitions at the start
-  of each search, so a change during a search applies from the next search.
+  at once, but a trigger count keeps the offset that it started with. A set
+  that is being converted may take the new VF on some of its beats only.
+  BLOCKS and CORR_SHIFT are taken by the partitions at the start of each
+  search, so a change during a search applies from the next search.
 
 Resets
 ~~~~~~
@@ -534,7 +551,8 @@ on ``pk_*``, in order:
      - accumulated power at the lag above the peak, 0 at lag 255
    * - 3
      - [7:0] peak lag; [8] edge (lag 0 or 255); [9] an alignment error was
-       seen during the search; [31:10] 0
+       seen during the search, over the cycles that the ``res_data`` field
+       align_error gives (Results); [31:10] 0
 
 ``pk_ready`` high, as the partition samples it at its input register, grants
 one whole record. The partition sends the four beats on four consecutive

@@ -99,7 +99,8 @@ For each downlink sample x = (I, Q):
 * cubic: u_re = sat16((I*p + 2^14) >> 15), u_im = sat16((Q*p + 2^14) >> 15).
 
 The NCO phasor for downlink sample n is (cos, sin) of phase phi(n), where
-phi(0) = 0 at reset and phi(n+1) = phi(n) + NCO_FREQ modulo 2^32. The top 10
+phi(0) = 0 at reset and phi(n+1) = phi(n) + NCO_FREQ modulo 2^32, with
+NCO_FREQ as it stands when the NCO takes sample n. The top 10
 bits k of phi select the angle 2*pi*(k + 0.5)/1024. The quarter table holds
 q[i] = floor(32767*sin(2*pi*(i + 0.5)/1024) + 0.5) for i from 0 to 255.
 With k = 256*quadrant + i:
@@ -206,7 +207,7 @@ as signed 34-bit values:
   serial divider on |num|*256 and den.
 
 Because the lowest lag wins among equal sums, ym < y0 and yp <= y0 away from
-the edges, so den > 0 and f lies in -127..128 for records that a partition
+the edges, so den > 0 and f lies in -128..128 for records that a partition
 sends. The guards for den <= 0 and the clamp cover records that the
 partition cannot produce.
 
