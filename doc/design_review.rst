@@ -211,7 +211,8 @@ top-level testbench (``+test=NAME``, and
        group's tie nets with nothing on its outputs.
      - ``make check-scan-shift`` on the layout with spare cells, every chain
        at release 1.2's length and order (run record Builds with spare
-       cells), and ``make test-scan-exclusion``
+       cells, and Whole sign-off from a clean clone, Release 1.3 gate), and
+       ``make test-scan-exclusion``
    * - P2
      - The partition's band between the macro rows is 592 um tall, and
        standard cells also stand in its south-east corner, about 395 um from
@@ -224,7 +225,8 @@ top-level testbench (``+test=NAME``, and
        margins hold only port buffers and diodes and are left out of the
        check by region, with that reason.
      - ``make check-spares`` on both routed levels, with the largest distance
-       of each region (run record Builds with spare cells)
+       of each region (run record Builds with spare cells), and again in the
+       release 1.3 gate
    * - P3
      - A change in the AHB slave that needs one more state bit finds only
        ``clk`` spare flops, so the new bit is an unsynchronized crossing.
@@ -236,4 +238,5 @@ top-level testbench (``+test=NAME``, and
        at a link that does not follow a synchronizer's first stage
        (Forestay-PIM integration notes, Changes in metal).
      - ``make check-spares`` naming each spare flop's clock, and the
-       hand-off's spare lists (run record Builds with spare cells)
+       hand-off's spare lists (run record Builds with spare cells, and Whole
+       sign-off from a clean clone, Release 1.3 gate)

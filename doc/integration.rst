@@ -8,11 +8,14 @@ from ``u_branch0`` in the north to ``u_branch3`` in the south, and the top's
 logic in a band along the north edge. It has one supply, VDD and VSS,
 which it takes from TopMetal2 straps across its whole width.
 
-The figures here come from the sign-off of record, ``make signoff`` from a
-clean clone of commit ea17dbb, which times the cells with the kit's
-standard-cell Liberty release 0.1.4. Each figure from a run stands in a
-table with a source column, whose keys are explained in Sources of the
-figures at the end.
+The figures here are those of the release 1.3 layout, the layout that is
+handed over. They come from its release gate, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone of commit 5576ca2, which
+rebuilt both levels, timed the cells with the kit's standard-cell Liberty
+release 0.1.4 and ran the four sign-off runs, one for each level and core
+clock grade. Each figure from a run stands in a table with a source
+column, whose keys are explained in Sources of the figures at the end.
+Where the two grades differ, both are given, 117.5 MHz (8.51 ns) first.
 
 Outline and pins
 ----------------
@@ -33,16 +36,16 @@ from the routed top.
      - source
    * - block outline
      - 1,450.56 x 4,751.46
-     - database ea17dbb
+     - database 1.3
    * - core area
      - x 4.80 to 1,445.76, y 3.78 to 4,747.68
-     - database ea17dbb
+     - database 1.3
    * - partition outline, four copies
      - 1,342.08 x 1,065.96
-     - database ea17dbb
+     - database 1.3
    * - partitions' south-west corners, ``u_branch0`` to ``u_branch3``
      - (19.20, 3,239.46), (19.20, 2,165.94), (19.20, 1,092.42), (19.20, 18.90)
-     - database ea17dbb
+     - database 1.3
 
 .. list-table::
    :header-rows: 1
@@ -58,31 +61,31 @@ from the routed top.
      - 265
      - Metal3
      - y 570.78 to 4,528.44 (``frame_sync`` northmost)
-     - database ea17dbb
+     - database 1.3
    * - east
      - ``pt<b>_*``, ``res_valid``, ``res_ready``, ``res_data``
      - 198
      - Metal3
      - y 664.02 to 4,610.34
-     - database ea17dbb
+     - database 1.3
    * - east
      - ``clk``, ``rst_n``
      - 2
      - Metal3
      - y 2,375.94 and 2,373.42
-     - database ea17dbb
+     - database 1.3
    * - north
      - ``hclk``, ``hresetn`` and the AHB-Lite slave
      - 88
      - Metal2
      - x 516.48 to 934.08 (``hclk`` at 770.88)
-     - database ea17dbb
+     - database 1.3
    * - south
      - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - 42
      - Metal2
      - x 1,244.16 to 1,440.96
-     - database ea17dbb
+     - database 1.3
 
 Power
 -----
@@ -103,28 +106,31 @@ east edges, where each strap carries a pin shape 2 um long.
      - source
    * - straps per rail
      - 63
-     - database ea17dbb
+     - database 1.3
    * - strap width
      - 8.0 um
-     - database ea17dbb
+     - database 1.3
    * - space between the VSS and the VDD strap of a pair
      - 8.0 um
-     - database ea17dbb
+     - database 1.3
    * - pitch of the pairs
      - 75.6 um
-     - database ea17dbb
+     - database 1.3
    * - VSS straps, lower edge
      - y = 19.78 + 75.6 k um, k = 0 to 62
-     - database ea17dbb
+     - database 1.3
    * - VDD straps, lower edge
      - y = 35.78 + 75.6 k um, k = 0 to 62
-     - database ea17dbb
+     - database 1.3
    * - pin shapes per rail
      - 189 (each strap whole, and 2 um at each of its ends)
-     - database ea17dbb
-   * - power at the testbench's sustained workload, whole block
-     - 166.97 mW, of which the four partitions 139.39 mW (34.85 mW each)
-     - sign-off ea17dbb
+     - database 1.3
+   * - power at the testbench's sustained workload, whole block, 117.5 MHz
+     - 174.47 mW, of which the four partitions 146.65 mW (36.66 mW each)
+     - ``forestay_pim``, ``pim_branch``
+   * - power at the testbench's sustained workload, whole block, 122.88 MHz
+     - 181.54 mW, of which the four partitions 152.56 mW (38.14 mW each)
+     - ``forestay_pim-122m88``, ``pim_branch-122m88``
 
 The specification allows a static drop of 3% per rail. Because the drops of
 the two levels add, the limit is shared as 2% inside a partition, from its
@@ -138,9 +144,10 @@ ideal supply, 189 shapes per rail at the top and 54 VSS and 51 VDD shapes on
 TopMetal1 at the partition. Each TopMetal2 strap was therefore held at the
 supply along its whole length, and the drop along a strap from the edges
 where you feed it is not in the measured figures. The last row below
-estimates it. It is not a run. It takes the workload power as 139 mA at
-1.2 V shared evenly by the 63 straps, the technology's 0.0145 ohm per square
-for TopMetal2 and an even load along each strap fed at both ends.
+estimates it. It is not a run. It takes the workload power as 145 mA
+(117.5 MHz) or 151 mA (122.88 MHz) at 1.2 V shared evenly by the 63 straps,
+the technology's 0.0145 ohm per square for TopMetal2 and an even load along
+each strap fed at both ends.
 
 .. list-table::
    :header-rows: 1
@@ -153,28 +160,29 @@ for TopMetal2 and an even load along each strap fed at both ends.
    * - VDD
      - partition
      - 2%
-     - 0.101% (1.22 mV)
-     - sign-off ea17dbb
+     - 0.095% (1.14 mV), 0.099% (1.19 mV)
+     - ``pim_branch``, ``pim_branch-122m88``
    * - VSS
      - partition
      - 2%
-     - 0.095% (1.14 mV)
-     - sign-off ea17dbb
+     - 0.112% (1.34 mV), 0.117% (1.40 mV)
+     - ``pim_branch``, ``pim_branch-122m88``
    * - VDD
      - top
      - 1%
-     - 0.112% (1.35 mV)
-     - sign-off ea17dbb
+     - 0.107% (1.28 mV), 0.111% (1.33 mV)
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - VSS
      - top
      - 1%
-     - 0.095% (1.14 mV)
-     - sign-off ea17dbb
+     - 0.103% (1.23 mV), 0.107% (1.29 mV)
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - each, along a strap fed at both edges
      - top
      - 
-     - about 0.06% (0.7 mV), estimate
-     - database ea17dbb and sign-off ea17dbb
+     - about 0.06% (0.76 mV), 0.07% (0.79 mV), estimate
+     - database 1.3 and the power of ``forestay_pim`` and
+       ``forestay_pim-122m88``
 
 Clocks
 ------
@@ -200,36 +208,38 @@ interface clock together with the block's registers.
      - fast
      - source
    * - ``clk``, mean arrival at the top's registers
-     - 3.095
-     - 1.998
-     - 1.395
-     - sign-off ea17dbb
+     - 3.010
+     - 1.947
+     - 1.360
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - ``hclk``, mean arrival at the top's registers
-     - 0.665
-     - 0.423
+     - 0.668
+     - 0.424
      - 0.291
-     - sign-off ea17dbb
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - ``clk``, largest distance of a port register from the mean
-     - 0.034
-     - 0.031
-     - 0.028
-     - sign-off ea17dbb
+     - 0.025
+     - 0.019
+     - 0.017
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - ``hclk``, largest distance of a port register from the mean
-     - 0.027
-     - 0.016
-     - 0.010
-     - sign-off ea17dbb
+     - 0.037
+     - 0.022
+     - 0.014
+     - ``forestay_pim``, ``forestay_pim-122m88``
+
+The arrivals are the same at both grades, since one layout serves both.
 
 The top's own registers and the partitions' registers share one mean. The
 tree builder balanced them on placement estimates, and on extracted wires
-the top's registers clocked about 0.7 ns ahead of the partitions'. The
+the top's registers clocked about 0.67 ns ahead of the partitions'. The
 top's ECO measures both means on extracted wires at the slow corner and puts
 delay cells ahead of the top's register tree until the two lie within a few
 tens of picoseconds (Forestay-PIM plan, Clocks and resets, and Top: timing
 closure and sign-off, Clock balance). The ECO measures before the new cells'
 wires are routed, and on the finished layout sign-off reads the top's mean
-as 3.095 ns (table above). The project's own checks then time the whole
-hierarchy flat in both modes at all three corners.
+as 3.010 ns (table above). The project's own checks then time the whole
+hierarchy flat in both modes at the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -238,24 +248,24 @@ hierarchy flat in both modes at all three corners.
      - before the balance
      - after the balance
      - source
-   * - mean arrival at the partitions' registers (ns), with 1.903 ns of
+   * - mean arrival at the partitions' registers (ns), with 1.897 ns of
        insertion in the partition's timing view
-     - 3.040
-     - 3.040
-     - ECO ea17dbb
+     - 3.000
+     - 3.000
+     - ECO
    * - mean arrival at the top's registers (ns)
-     - 2.328
-     - 3.085
-     - ECO ea17dbb
+     - 2.326
+     - 2.996
+     - ECO
    * - delay cells ahead of the top's register tree
      - none
-     - ``balance_04178`` (sg13g2_dlygate4sd3_1) and ``balance_14179``
-       (sg13g2_buf_2)
-     - ECO ea17dbb
-   * - flat timing, worst setup and hold over modes and corners (ns)
-     - -0.449 and +0.020 (commit adabc86, Liberty 0.1.3)
-     - +0.026 and +0.025
-     - own checks, sign-off of record
+     - ``balance_011257`` (sg13g2_dlygate4sd3_1)
+     - ECO
+   * - flat timing, worst setup and hold over modes and corners (ns), 8.51
+       and 8.138 ns
+     - not measured on release 1.3
+     - +0.675 and +0.036, +0.303 and +0.036
+     - own checks
 
 Resets
 ------
@@ -313,21 +323,21 @@ carries no information.
      - ``clk``
      - 468, 468, 468, 467 in each partition
      - the partitions' flops
-     - database ea17dbb
+     - database 1.3
    * - 16 to 18
      - ``clk``
      - 838, 837, 838
      - the top's ``clk`` flops
-     - database ea17dbb
+     - database 1.3
    * - 19
      - ``hclk``
      - 87
      - the top's ``hclk`` flops
-     - database ea17dbb
+     - database 1.3
 
 The project's scan shift simulation of the final netlists must shift each
 chain through in exactly its length with no unknown value. It did so for
-all 4 + 20 chains in the own checks of the sign-off of record.
+all 4 + 20 chains in the own checks of the release 1.3 gate.
 
 Port budgets
 ------------
@@ -399,24 +409,26 @@ strongly and buffer your long wires close to its output pins.
    * - figure
      - value
      - source
-   * - worst setup slack, slow corner
-     - +0.026 ns, ``u_combiner.u_interp.above_q[0]`` to
-       ``u_combiner.u_interp.neighbour_sum[5]``
-     - sign-off ea17dbb
-   * - worst setup slack of an output port, slow corner
-     - +0.480 ns, ``u_result_link.taken`` to ``res_valid``
-     - sign-off ea17dbb
+   * - worst setup slack, slow corner, 8.51 and 8.138 ns
+     - +0.740 and +0.368 ns, ``u_combiner.u_interp.above_q[0]`` to
+       ``u_combiner.u_interp.difference[30]``
+     - ``forestay_pim``, ``forestay_pim-122m88``
+   * - worst setup slack of an output port, slow corner, 8.51 and 8.138 ns
+     - +1.136 and +0.764 ns, ``u_result_link.taken`` to ``res_data[48]``
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - worst hold slack, fast corner
-     - +0.091 ns
-     - sign-off ea17dbb
+     - +0.094 ns
+     - ``forestay_pim``, ``forestay_pim-122m88``
    * - pins over 1 ns slew, 300 fF or a fanout of 8
      - 0
-     - sign-off ea17dbb
+     - ``forestay_pim``, ``forestay_pim-122m88``
 
 The result link samples ``res_ready`` into one register at the pin
-(Forestay-PIM interface, Results), so that input has 2.68 ns of setup
-slack at the slow corner. Of the port paths ``res_valid`` has the least
-margin, so your side of the result link must keep to its 3.8 ns budget.
+(Forestay-PIM interface, Results), so that input has 2.64 ns (8.51 ns) and
+2.27 ns (8.138 ns) of setup slack at the slow corner (``forestay_pim``,
+``forestay_pim-122m88``). Of the port paths the result link's outputs have
+the least margin, so your side of the result link must keep to its 3.8 ns
+budget.
 
 Routing over the block
 ----------------------
@@ -585,11 +597,11 @@ macro from the installed kit, and the other targets depend on it.
    * - ``make signoff``
      - rebuilds both levels to GDS, runs the sign-off command on each level
        and then the project's own checks
-     - about 3 h
+     - 142 min in the release 1.3 gate
    * - ``make handoff``
      - writes the views below for both levels into
        ``build/handoff/<level>/``
-     - about 8 min
+     - 6 min in the release 1.3 gate
    * - ``make pin-order``
      - writes Forestay-PIM canceller pin order from the routed top
      - seconds
@@ -632,25 +644,33 @@ top, the canceller timing page of each grade.
 Sources of the figures
 ----------------------
 
-Every figure from a run in this guide comes from the sign-off of record,
-``make signoff`` from a clean clone of commit ea17dbb with the kit's
-standard-cell Liberty 0.1.4 (Whole sign-off from a clean clone). The keys
-name its steps.
+Every figure from a run in this guide comes from the release 1.3 gate,
+``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of commit
+5576ca2 with the kit's standard-cell Liberty 0.1.4 (Whole sign-off from a
+clean clone, Release 1.3 gate). It rebuilt the routed databases of both
+levels to the same content as the layout of record, and every sign-off
+run passed with the release bars. The keys name its steps.
 
 .. list-table::
    :header-rows: 1
 
    * - key
      - run
-   * - database ea17dbb
+   * - database 1.3
      - the routed databases of both levels that this ``make signoff``
-       built, and which its sign-off runs judged
-   * - sign-off ea17dbb
-     - the whole sign-off runs of both levels in this ``make signoff``,
-       whose figures are recorded in the project's table of sign-off
-       figures and in Closure on the kit's standard-cell Liberty 0.1.4
-   * - ECO ea17dbb
+       built (``6_final.odb``, SHA-256 16c74e6a11656cbf for ``pim_branch``
+       and 3869e3361df1a63f for ``forestay_pim``), read in OpenROAD
+   * - ``pim_branch``, ``forestay_pim``
+     - the whole sign-off runs of both levels at 8.51 ns (117.5 MHz) in
+       this ``make signoff``, whose figures are recorded in the project's
+       table of sign-off figures
+   * - ``pim_branch-122m88``, ``forestay_pim-122m88``
+     - the whole sign-off runs of both levels at 8.138 ns (122.88 MHz) in
+       this ``make signoff``, recorded in the same table
+   * - ECO
      - the top's ECO stage in this ``make signoff`` (Top: timing closure
-       and sign-off, Clock balance)
-   * - own checks ea17dbb
-     - ``make signoff-own``, the last step of this ``make signoff``
+       and sign-off, Clock balance), measured on extracted wires at the
+       slow corner
+   * - own checks
+     - ``make signoff-own``, the last step of this ``make signoff``, with
+       flat timing at both periods

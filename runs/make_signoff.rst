@@ -1,6 +1,134 @@
 Whole sign-off from a clean clone
 =================================
 
+Release 1.3 gate
+----------------
+
+Run: ``make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12`` in a fresh
+clone of commit 5576ca2 with an empty ``build/`` folder, on 27 December
+2026, on this machine (15 cores, 47 GB), with the flow pinned at 4 threads
+(8 for detailed routing, the ECO and the mend stage). It built both levels
+with their spare groups to GDS at ``CORE_PERIOD_NS`` = 8.138 ns, ran the
+sign-off command with the release bars on the four runs of
+``SIGNOFF_GRADES`` (``pim_branch`` and ``forestay_pim`` at 8.51 ns,
+``pim_branch-122m88`` and ``forestay_pim-122m88`` at 8.138 ns), then every
+own check, the spare check of both levels among them. ``make handoff`` and
+``make test-handoff`` ran in the same clone while the own checks ran, and
+``make worst-paths``, ``make pin-order`` and ``make pictures`` after them.
+No other run shared the machine.
+
+``make signoff`` took 142.4 min (16:00:44 to 18:23:05) and ended with exit
+status 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - end (clock time)
+     - minutes
+   * - partition, synthesis to GDS
+     - 16:20:59
+     - 20.3
+   * - partition views, top's synthesis
+     - 16:22:21
+     - 1.4
+   * - top, placement to GDS with the ECO and the mend stage
+     - 17:31:47
+     - 69.4
+   * - ``signoff run`` ``pim_branch`` with ``--release``
+     - 17:39:03
+     - 7.3
+   * - ``signoff run`` ``forestay_pim`` with ``--release``
+     - 17:46:19
+     - 7.3
+   * - ``signoff run`` ``pim_branch-122m88`` with ``--release``
+     - 17:53:16
+     - 7.0
+   * - ``signoff run`` ``forestay_pim-122m88`` with ``--release``
+     - 18:00:34
+     - 7.3
+   * - own checks: scan shift at both levels, four-state reset simulation
+     - 18:03:32
+     - 3.0
+   * - own check: flat timing at 8.51 ns
+     - 18:06:35
+     - 3.1
+   * - own check: flat timing at 8.138 ns
+     - 18:09:38
+     - 3.1
+   * - own check: floorplan targets and TopMetal2 spacing
+     - 18:09:40
+     - 0.0
+   * - own check: stricter antenna deck, partition GDS
+     - 18:14:01
+     - 4.4
+   * - own check: stricter antenna deck, top GDS
+     - 18:23:01
+     - 9.0
+   * - own check: spare groups of both routed levels
+     - 18:23:05
+     - 0.1
+   * - ``make handoff`` (alongside the own checks, from 18:10:00)
+     - 18:15:45
+     - 5.8
+   * - ``make test-handoff``
+     - 18:16:42
+     - 1.0
+
+The top's mend stage ran, as in the build of record: the ECO's last reroute
+left one net over the slew limit, the stage took its driver ``wire11265``
+from ``sg13g2_buf_1`` to ``sg13g2_buf_2``, routed every net again and then
+found no gate over the antenna limit and no pin over the slew limit.
+
+.. code-block:: text
+
+   SIGNOFF PASS pim_branch: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS forestay_pim: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS pim_branch-122m88: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS forestay_pim-122m88: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff-own: scan-shift PASS, xprop PASS, flat-sta PASS, flat-sta-122m88 PASS, targets PASS, antenna-pim_branch PASS, antenna-forestay_pim PASS, spares-pim_branch PASS, spares-forestay_pim PASS
+   flat-sta:   func   slow_1p08V_125C  setup  WNS    0.675 ns  TNS     0.000 ns   (8.51 ns)
+   flat-sta:   func   slow_1p08V_125C  setup  WNS    0.303 ns  TNS     0.000 ns   (8.138 ns)
+   flat-sta:   func   fast_1p32V_m40C  hold   WNS    0.036 ns  TNS     0.000 ns   (both)
+   spares: PASS, forestay_pim: 12 groups of 36 cells and 11 of 32 without flops, 20 flops on clk and 4 on hclk, every logic cell within 236.5 um of a group
+   handoff: pim_branch: 19 files, grades plain, 122m88
+   handoff: forestay_pim: 21 files, grades plain, 122m88
+   canceller: Liberty and routed top agree within 0.010 ns (latest 0.0010, setup 0.0000, hold 0.0000)
+
+The flat timing lines are three of the sixteen that the check printed; the
+grade's period in brackets is added here. The canceller line was printed
+once for each period, the same both times.
+
+Both levels rebuilt to the layout of record. The routed databases
+``6_final.odb`` of both levels have the same SHA-256 as that build's
+(16c74e6a for ``pim_branch``, 3869e336 for ``forestay_pim``), so the gate's
+runs judged the same layout as the recorded runs.
+
+With ``--release`` the command's record check compared each run's figures
+with runs/signoff.csv as committed at 5576ca2, and passed in all four
+runs: no figure was missing from the file and none differed from its row.
+The lock check compared the project with the locked files and passed in
+all four runs.
+
+The own checks repeated the record runs' results: scan shift through 4 and
+20 chains of release 1.2's lengths, no X after reset or in traffic, flat
+timing +0.675 / +0.303 ns setup and +0.036 ns hold at the fast corner in
+both modes, 53.61% at the start of placement, IR drop 0.112% and 0.106%
+within the split, no antenna ratio over 200 in the partition's GDS and
+200.1 and 200.2 at the same two gates of the top's east channel, which
+stand, and every logic cell within 221.4 um (partition) and 236.5 um (top)
+of a spare group.
+
+The hand-off's SDC files gave every port's slack within 0.0000 ns of the
+project's SDC in both modes at both periods, its spare lists named 720 and
+784 spares, and each of the nine hand-off checks refused its bad input in
+``make test-handoff``. The canceller pages came out the same but for the
+commit in their header. ``make worst-paths`` (18:36:35 to 18:39:47), then
+``make pin-order`` and ``make pictures`` (to 18:40:05), wrote the four
+worst-path records, the canceller pin order and the four layout pictures
+again, and each came out the same, byte for byte, as the file committed at
+5576ca2.
+
 Release 1.2 gate
 ----------------
 

@@ -310,3 +310,23 @@ layout gives the slack at 8.51 ns first and at 8.138 ns second.
      - 0
      - 353,868 (22,051 placed, 784 spares)
      - spares_builds.rst
+   * - pim_branch
+     - 5576ca2, clean ``make signoff``, release bars, both clocks
+     - GDS, sign-off at both clocks, own checks
+     - +0.675 / +0.303
+     - 0.000
+     - +0.036 (fast)
+     - 0
+     - 0
+     - 428,229 (32,192 placed, 720 spares)
+     - make_signoff.rst
+   * - forestay_pim
+     - 5576ca2, clean ``make signoff``, release bars, both clocks
+     - GDS, sign-off at both clocks, own checks
+     - +0.740 / +0.368
+     - 0.000
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 353,868 (22,051 placed, 784 spares)
+     - make_signoff.rst

@@ -253,7 +253,9 @@ Own checks and hand-off
 -----------------------
 
 The project's own checks ran on the same layout, each on its own, from the
-record runs. ``make signoff-own`` was not run as one target.
+record runs. ``make signoff-own`` was not run as one target here; it ran
+as one, with the same results, in the release 1.3 gate (Whole sign-off from
+a clean clone, Release 1.3 gate).
 
 .. list-table::
    :header-rows: 1

@@ -25,8 +25,8 @@ and control wires.*
 
 ## Status
 
-**Release 1.3: release 1.2's layout with spare cells in the base layers,
-closed at 122.88 MHz and signed off at both core clocks.** Both levels carry
+**Release 1.3, closed: release 1.2's layout with spare cells in the base
+layers, closed at 122.88 MHz and signed off at both core clocks.** Both levels carry
 groups of spare cells, so that a later change of function can be made in
 the metal and via layers alone (Forestay-PIM plan, Spare cells). Each
 partition holds 20 groups of 36 cells (two scan flops with reset, 25 gates
@@ -64,7 +64,11 @@ changes since the builds touch only the records, documents, hand-off, own
 checks and make's defaults. Their rows are in runs/signoff.csv. The rest
 come from the project's own checks on the same layout. Every check of every
 run passed. The release gate, `make signoff SIGNOFF_FLAGS=--release` from a
-clean clone, has not yet run on this release.
+clean clone of commit 5576ca2, rebuilt both levels to the same databases
+(SHA-256 16c74e6a and 3869e336), its four runs gave SIGNOFF PASS with the
+release bars and every figure equal to its row, and every own check passed
+(run record Whole sign-off from a clean clone, Release 1.3 gate). The
+commits after 5576ca2 change only documents and records.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -79,7 +83,7 @@ clean clone, has not yet run on this release.
 | LVS, partition / top | clean | clean / clean | all four runs |
 | static IR drop, partition / top, 117.5 / 122.88 MHz | 2% / 1% | 0.112% / 0.106%, 0.117% / 0.111% | all four runs |
 | antenna ratio with the stricter deck, partition / top | 200 (up to 220 may stand) | none over 200 / 200.1 and 200.2 at two gates of the east channel, which stand | own check `make check-antenna` |
-| flat timing across the hierarchy, 8.51 / 8.138 ns | 0 ns | +0.675 / +0.303 setup, +0.036 hold (fast) at both, both modes and corners | own check `make check-flat-sta`, at each grade's period |
+| flat timing across the hierarchy, 8.51 / 8.138 ns | 0 ns | +0.675 / +0.303 setup, +0.036 hold (fast) at both, both modes, slow and fast corners | own check `make check-flat-sta`, at each grade's period |
 | scan shift through every chain | | 4 + 20 chains shift through in their lengths, no X | own check `make check-scan-shift` |
 | partition cells (estimate 18,000) | 36,000 | 31,907 after synthesis | all four runs |
 | top's own cells (estimate 15,000) | 30,000 | 17,170 after synthesis (15,638 logic) | all four runs |
@@ -104,21 +108,21 @@ the top, 2 more of the partition alone), each passing at 117.5 MHz and at
 and signed off at both clocks on the kit's current Liberty, the project's
 own checks on that layout, the spare lists in the hand-off views of both
 grades (`make handoff`), the canceller's pin order and timing pages, and
-the integration notes with their changes in metal (Forestay-PIM
-integration notes).
+the integration notes with their changes in metal and their figures from
+the release 1.3 gate (Forestay-PIM integration notes), and the release 1.3
+gate from a clean clone.
 
 What is open or weak:
 
-* The release gate of release 1.3, `make signoff SIGNOFF_FLAGS=--release`
-  from a clean clone, has not run.
 * Power at the workload with spares is 4.1% over release 1.2's for the
   whole block and 4.7% for the partition, against the plan's estimate of
   about 1%, mostly in the partition clock tree's new branches to the spread
   spare flops.
 * The top's ECO reroutes every net, and its last reroute can leave a pin
   over the slew or antenna limit. The mend stage after it sizes such a cell
-  up and reroutes every net once more, which cost 20 minutes and passed in
-  this build; it checks its own result but does not repeat.
+  up and reroutes every net once more, which cost 10 to 20 minutes and
+  passed in the build of record and in the release gate, on the same net
+  each time; it checks its own result but does not repeat.
 * The block time of each branch alone is an upper bound from STATUS reads
   about 40 cycles apart, since no port shows a branch's last accumulator
   write. The exact figure at the ports is that of the slowest branch.
@@ -160,8 +164,9 @@ What is open or weak:
   routed top.
 * The scan chain tracing at the two levels still repeats itself in part.
 * The top's clock balance in its ECO keeps the last delay cell that it
-  tries. In this layout it leaves the top's registers 58 ps after the
-  partitions' at the slow corner.
+  tries. In this layout the ECO measured the top's registers at 2.996 ns
+  against the partitions' 3.000 ns at the slow corner, before the new
+  wires were routed, and sign-off reads the top's mean as 3.010 ns.
 * The sign-off command refuses `--record` and `--release` together, so the
   record and the gate are separate invocations of `make signoff`.
 
@@ -184,16 +189,16 @@ the installed kit, and every other target depends on it.
 | `make test` | the test command: kit set-up, model self-test, testbenches at both clocks, the pattern check on bad inputs, coverage and mutants at RTL, the partition through global placement with its floorplan, scan and macro checks, placed-stage partition views and the top's synthesis, and early sign-off of both levels | about 30 min |
 | `make branch-place`, `make top-place` | each level through detailed placement | minutes |
 | `make SPARES=0 ...` | any target on release 1.2's layout, without spare cells, which leaves out the spare checks, lists and pictures; give it a build folder of its own | |
-| `make signoff` | both levels to GDS at `CORE_PERIOD_NS` (8.138 ns), the sign-off command at both levels for each grade in `SIGNOFF_GRADES` (8.51 and 8.138 ns), and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (the command takes one of the two in a run) | about 4 h |
+| `make signoff` | both levels to GDS at `CORE_PERIOD_NS` (8.138 ns), the sign-off command at both levels for each grade in `SIGNOFF_GRADES` (8.51 and 8.138 ns), and the project's own checks; `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, and `SIGNOFF_FLAGS=--release` applies the release bars (the command takes one of the two in a run) | 142 min in the release 1.3 gate, 215 min in release 1.2's |
 | `make bench-122m88` | the design and bench checks of both levels at 122.88 MHz, from the grade's design descriptions in `designs/122m88`, which `make grade-designs` writes and `make check-grade-designs` compares with what it would write | 2 min |
 | `make timing-classes` | both levels' layouts in `build/` timed at 8.138 ns, every endpoint under the grade's margin classed, with the worst path of each class (run record Release layout at 122.88 MHz) | 10 min |
 | `make partition-runs` | the partition's own bench at both clocks | 1 min |
 | `make test-bench-pattern` | both benches fed the 117.5 MHz pattern on the 122.88 MHz clock, and a period without a pattern, which they must refuse | 1 min |
-| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and the spare groups of both routed levels (`make check-spares`) | about 50 min |
+| `make signoff-own` | scan shift through every chain, four-state reset simulation, flat timing across the hierarchy at each grade's period, floorplan targets, TopMetal2 spacing, antenna ratios of both GDS with the stricter deck, and the spare groups of both routed levels (`make check-spares`) | 23 min in the release 1.3 gate |
 | `make test-signoff-own` | each own check fed a bad input, which it must refuse, the spare check's faults (`make test-check-spares`), and the scan scripts' spare exclusion fed a spare named like a functional flop and the reverse (`make test-scan-exclusion`) | minutes |
 | `make pictures` | the layout pictures in `runs/` | 1 min |
 | `make worst-paths` | tables of the five worst setup and hold paths of each sign-off run of each grade, by mode, in `runs/` | 6 min |
-| `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page of each grade | about 8 min |
+| `make handoff` | the hand-off views of both levels from their routed databases and sign-off runs, and the canceller timing page of each grade | 6 min in the release 1.3 gate |
 | `make test-handoff` | each hand-off check fed a bad input, which it must refuse, among them the 122.88 MHz top SDC set to 8.51 ns, a partition without one spare gate and a top hclk spare flop moved to the clk tree | 3 min |
 | `make pin-order` | the canceller's pin order (Forestay-PIM canceller pin order) from the routed top | 1 min |
 
