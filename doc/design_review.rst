@@ -69,7 +69,8 @@ top-level testbench (``+test=NAME``, and
      - medium
      - Every beat carries rank, branch and a last-beat flag. A core reset
        drops a partly sent set. A search completing while a set is unsent
-       drops its own set and increments ``DROPPED``.
+       drops its own set from the link and increments ``DROPPED``; the
+       result registers still take it.
      - ``test=resets`` (a core reset in each beat of a set), ``test=link``
    * - R6
      - A 1,300 by 900 um partition at 53% leaves 14 um² per cell, but the
