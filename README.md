@@ -25,8 +25,9 @@ and control wires.*
 
 ## Status
 
-**Release 1.3, closed: release 1.2's layout with spare cells in the base
-layers, closed at 122.88 MHz and signed off at both core clocks.** Both levels carry
+**Release 1.3, released: release 1.2's layout with spare cells in the base
+layers, closed at 122.88 MHz and signed off at both core clocks.** Both
+levels carry
 groups of spare cells, so that a later change of function can be made in
 the metal and via layers alone (Forestay-PIM plan, Spare cells). Each
 partition holds 20 groups of 36 cells (two scan flops with reset, 25 gates
